@@ -1,0 +1,556 @@
+Collage-RXC design plan
+=======================
+
+Collage-RXC is the receive classifier and frame buffer manager of the zonal
+controller.  It takes frames from one 10 Gb/s uplink (port 0) and four
+1000BASE-T1 ports (ports 1 to 4), timestamps and grades each frame,
+classifies it against the rules of ``MATCH_UNITS`` match units of 64 rules
+each, stores it in a 16 KiB cell buffer and hands it to the DMA on a 128-bit
+AXI4-Stream.  Rules, thresholds and counters sit behind AHB-Lite.  The block
+is built flat in ASAP7 at 1.125 GHz as one level, ``rxc``, with top module
+``rxc_top``.
+
+What the ports and registers show is specified in the interface note
+(``doc/interface.rst``).  This plan says how the block does it, and derives
+its sizes and margins.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instance
+     - clock
+     - function
+   * - ``rxc_ingress_10g``
+     - ``u_ingress_10g``
+     - rx10
+     - XGMII-style decode, timestamp at SFD, length grade, FCS check, header parse to the key, packing to 64-bit words
+   * - ``rxc_ingress_1g``
+     - ``g_ingress_1g[i].u_ingress_1g``
+     - rxq
+     - the same at one byte a cycle, for ports 1 to 4
+   * - ``rxc_ptp_timer``
+     - ``u_ptp_timer``
+     - ptp
+     - free-running count, Gray copy for the receive domains, snapshot
+   * - ``rxc_port_fifo``
+     - ``g_port_fifo[p].u_port_fifo``
+     - rx and core
+     - data and key crossings of one port, credit return, link handshake
+   * - ``rxc_async_fifo``
+     - inside each port FIFO
+     - rx and core
+     - asynchronous FIFO with Gray pointers
+   * - ``rxc_key_queue``
+     - ``u_key_queue``
+     - core
+     - round robin over the ports' key records, multicast prefilter, eight waiting keys
+   * - ``rxc_walk_ctrl``
+     - ``u_walk_ctrl``
+     - core
+     - walk timing, rule addresses, key copies per channel, rule access in the maintenance window, monitors
+   * - ``rxc_match_unit``
+     - ``g_match[u].u_match_unit``
+     - core
+     - one 64x256 SRAM of 64 rules, 64 valid bits, both keys tested per rule, first hit per key
+   * - ``rxc_resolve``
+     - ``u_resolve``
+     - core
+     - lowest unit with a hit wins, default action on a miss, decision records
+   * - ``rxc_buffer_mgr``
+     - ``u_buffer_mgr``
+     - core
+     - free list, cell writes to four banks, chain table, pending records, completion, drops, PAUSE
+   * - ``rxc_desc_rings``
+     - ``u_desc_rings``
+     - core
+     - eight 32-entry rings in one 256x128
+   * - ``rxc_egress``
+     - ``u_egress``
+     - core
+     - ring scheduler, chain walk, bank reads, AXI4-Stream master, cell free
+   * - ``rxc_ahb_slave``
+     - ``u_ahb_slave``
+     - hclk
+     - AHB-Lite protocol, local snapshot registers, requests to the core
+   * - ``rxc_regs``
+     - ``u_regs``
+     - core
+     - configuration, rule staging, statistics counters, monitors
+
+Two wrappers group units for the top: ``rxc_classifier`` (``u_classifier``:
+key queue, walk control, match units, resolve) and ``rxc_frame_buffer``
+(``u_frame_buffer``: buffer manager, rings, egress).
+
+Kit cells of a special kind stand behind wrappers, each with the kit cell
+or macro named ``u_macro`` or ``u_cell``:
+
+.. code-block:: systemverilog
+
+   rxc_sram_64x256  (clk, ce, we, addr[5:0], wdata[255:0], rdata[255:0])
+   rxc_sram_256x128 (clk, ce, we, addr[7:0], wdata[127:0], rdata[127:0])
+   rxc_sram_256x32  (clk, ce, we, addr[7:0], wdata[31:0],  rdata[31:0])
+   rxc_clock_gate   (clk, enable, scan_en, gclk)          // ICGx1
+   rxc_clock_mux    (func_clk, scan_clk, scan_mode, clk)  // scan_clk when scan_mode
+   rxc_sync #(WIDTH) (clk, d, q)                          // two flops, no reset
+   rxc_reset_sync   (clk, rst_n_in, scan_mode, rst_n)     // three flops
+
+The SRAMs are single-port.  A read (``ce`` high, ``we`` low) gives its word
+on ``rdata`` in the next cycle, and the word holds until the next read.
+``rdata`` after a write or an idle cycle is not defined, so the logic uses
+read data only in the cycle after a read, or registers it then.  A write is
+a whole word.  Shared sizes and record formats are in ``rxc_pkg``.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - registers
+   * - ``core_clk``
+     - 888.9 ps
+     - chip PLL
+     - classifier, buffer, rings, egress, registers, FIFO read sides
+   * - ``hclk``
+     - 3555.6 ps
+     - the same PLL divided by 4, edges aligned with ``core_clk``
+     - AHB slave, snapshot request side
+   * - ``rx10_clk``
+     - 6.4 ns
+     - 10G PCS, asynchronous
+     - 10G ingress, port 0 FIFO write side
+   * - ``rxq_clk``
+     - 8 ns
+     - quad 1G PCS, asynchronous
+     - 1G ingresses, ports 1 to 4 FIFO write sides
+   * - ``ptp_clk``
+     - 4 ns
+     - time reference, asynchronous
+     - timer and snapshot capture
+   * - ``scan_clk``
+     - 10 ns
+     - tester, shift only
+     - every register, through ``rxc_clock_mux`` at each root
+
+Setup uncertainty is 3% of each period and hold uncertainty 10 ps.
+
+Every root passes ``rxc_clock_mux``, which selects ``scan_clk`` when
+``scan_mode`` is high.  Each of the five functional domains has its own
+``rxc_reset_sync``: two flops sample the reset input and a third register
+drives the domain's ``*_rst_n`` net, so that assertion and release are both
+launched by the clock and timed to every register.  A reset that reached
+the registers' data inputs at an arbitrary time could split one transfer
+between its old and reset values (R2-3).  All other registers reset synchronously from
+that net, since ASAP7 has no scan flop with an asynchronous reset.  The
+reset therefore acts two to three cycles after the input falls and needs
+its clock running.  In shift, ``scan_mode`` holds every synchronized reset
+inactive.
+
+Core and hclk are timed together, with no synchronizer between them.  A
+path between them gets one core cycle.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - what
+     - scheme
+     - bound
+   * - rx10, rxq
+     - core
+     - FIFO words (read multiplexer), write pointers, link request, overrun toggle, reset state
+     - Gray pointers and two-flop synchronizers; words qualified by the synchronized pointer
+     - 888 ps
+   * - core
+     - rx10, rxq
+     - read pointers, credit return count, link acknowledge, core reset state
+     - Gray counts and two-flop synchronizers
+     - 888 ps
+   * - ptp
+     - rx10, rxq
+     - Gray time, timer reset state
+     - two-flop synchronizers, steps of one only
+     - 4 ns
+   * - hclk
+     - ptp
+     - snapshot request toggle
+     - two-flop synchronizer
+     - 3.5 ns
+   * - ptp
+     - hclk
+     - snapshot acknowledge toggle, timer reset state, captured count
+     - two-flop synchronizers; the count is held data qualified by the toggle
+     - 3.5 ns
+   * - core
+     - ``pause_req``
+     - registered levels
+     - synchronized by the MACs
+     - ``set_max_delay``
+
+A bound of the launching clock's period on the FIFO words would let a word
+arrive after the core has read it (review case R2-4), so every path into
+the core domain is bounded by one core period.
+The pointers get the same bound, so that no pointer arrives at the core
+ahead of the word it announces.
+
+Resets of one domain
+~~~~~~~~~~~~~~~~~~~~
+
+Core and receive sides of every port meet in a link handshake, which is the
+only way that FIFO pointers, credit counts and tags return to zero.  Domain
+resets never clear them directly, so that no pointer jumps by more than one
+step while the other side samples it.
+
+Receive side (in ``rxc_port_fifo``):
+
+- after the receive reset, or while the core is seen in reset, the side is
+  unlinked.  It waits for the acknowledge to be low, then raises the
+  request level;
+- when the acknowledge rises, it sets its write pointers, credit count and
+  tag to zero, drops the request and is linked.  The ingress admits frames
+  again from the next SFD.
+
+Core side:
+
+- on a rising request, the core keeps reading the port's data and key
+  FIFOs until both are empty (what was written before the receive reset is
+  complete words and keys), then raises ``port_flush[p]`` to the buffer
+  manager;
+- the buffer manager aborts every active record of the port that has no
+  key, and every record that has a key but no end once its decision comes
+  back.  Records with key and end complete normally;
+- when the port has no active record, the core sets its read pointers and
+  its credit return count to zero, waits four cycles and raises the
+  acknowledge; when the request falls it drops the acknowledge and reads
+  the port again.
+
+After a core reset the core side skips the drain: its records are already
+empty, and the words in the FIFO belong to frames that the reset dropped.
+The buffer manager's free list takes 256 cycles to build after a core
+reset, so no acknowledge is given before it is ready.
+
+While either side is unlinked the ingress discards every frame, and counts
+none of them.  A record is active from its first data word, its key or its
+decision, whichever comes first, until it completes.  A credit that the
+ingress took for a frame that left nothing in the crossing is simply
+forgotten when both counts return to zero.
+
+In the snapshot handshake between hclk and ptp, a receiving edge register
+follows its synchronizer while its own domain is in reset, so that a
+release never sees a stale toggle as new (DR-7).  A request made during a
+timer reset would then never be answered (R2-5).  The hclk side therefore also synchronizes
+the timer's reset state.  While it is seen, an open request ends with
+ERROR, a new one is refused with an ERROR response, and the hclk side then
+waits until both toggles agree before it takes the next request.  The ptp
+side follows the request only after two cycles of reset, so that the reset
+state always reaches hclk before a toggle that the reset caused.
+
+Ingress
+-------
+
+Each ingress decodes its interface, finds the SFD, takes the timestamp in
+that cycle, and then runs the frame byte count, the CRC-32, the header
+parser and the packer in parallel.
+
+- The packer writes 64-bit words to the data FIFO, the first with ``first``
+  set and the frame's tag, the last with ``last`` set and the end status
+  (grade, FCS error, code error, jabber).  A frame whose length is a multiple
+  of 8 may end on a word with no bytes.  The 10G ingress realigns a frame
+  that starts on lane 4 by four bytes.
+- The parser follows the byte offsets of the fields of the key.  It writes
+  the key record when the L4 destination port has arrived (IPv4 or IPv6
+  with TCP or UDP), or else at the frame's end.  Every admitted frame gives
+  exactly one key record and exactly one last word.
+- At the SFD the ingress takes a credit if fewer than the port's records
+  are in use (taken minus returned, four-bit counts).  The tag is the taken
+  count modulo the record count.  Without a credit it discards the frame
+  and toggles its overrun event.
+- The 10G CRC processes 8 bytes a cycle with a masked final word.  The 1G
+  ingress processes one byte a cycle.
+
+The data FIFO is 4 words deep and the key FIFO 2 records deep.  The core
+reads a word from every non-empty port FIFO at least once in 8 core cycles,
+while the fastest writer, the 10G port, gives a word every 7.2 core cycles
+and a key at most once per 8 rx10 cycles, so neither crossing can fill.
+
+Classifier
+----------
+
+Key queue
+~~~~~~~~~
+
+The key queue takes one key record a cycle from the five key FIFOs in round
+robin, and reports ``key_taken`` to the buffer manager in the same cycle.
+A multicast DMAC that is not broadcast is hashed over two cycles; a rejected
+key leaves as a prefilter decision and never enters the queue.  The queue
+holds eight keys in arrival order, with the cycle count of each arrival for
+the wait monitor.  A record that arrives while the queue is full waits in
+its FIFO.  The workload derivation below shows that it never fills.
+
+Walk
+~~~~
+
+A walk tests two keys against all 64 rules of every unit, one rule a cycle.
+Cycle numbers count from the walk start, when rule 0's address is
+registered at the SRAM inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+   * - 0
+     - rule 0's address, chip enable and read at the SRAM inputs; key copies loaded in every channel
+   * - i + 1
+     - SRAM reads rule i (clock to output 218 ps, 240 ps with the typical-only derate)
+   * - i + 2
+     - compare flops take hit A, hit B (each ANDed with rule i's valid bit) and the action, straight from the SRAM output
+   * - i + 3
+     - first-hit state per key (hit, rule index, action)
+   * - 67
+     - unit result register
+   * - 68
+     - resolve, first stage: lowest hit within each group of four units
+   * - 69
+     - resolve, second stage: lowest group, default action on a miss
+   * - 70
+     - decision records to the buffer manager
+   * - 64 to 71
+     - maintenance window: at most one rule write or read, address at edge 64, read data at 66
+   * - 72
+     - next walk may start
+
+The decision latency is 70 cycles against the limit of 76, leaving 6
+cycles for stages that timing may still need.  A walk starts as soon as
+one key waits and the previous walk has reached cycle 72.  It takes the
+two oldest keys, or one key with the B slot empty.
+
+Capacity is 2 keys per 72 cycles, 31.25 Mpps.  The sustained load of
+minimum frames on all five ports is 14.88 + 4 x 1.488 = 20.83 Mpps, 67% of
+it.
+
+Match unit
+~~~~~~~~~~
+
+Each unit holds 64 rules in its 64x256 SRAM and 64 rule valid flops,
+cleared by core reset and set or cleared by a rule write.  A hit needs the
+valid flop, so that stale SRAM contents never classify traffic after a
+reset or scan.  The compare stage computes, for each key,
+``&(~((key ^ rule.key) & rule.mask))`` over 112 bits.  The eight units
+form two channels of four.  Each channel has its own copy of both keys (224
+flops) and its own rule write-data register, which drives the four SRAMs
+of the channel, so that hold repair on SRAM inputs sits ahead of the
+fanout.
+
+Rule access
+~~~~~~~~~~~
+
+``rxc_regs`` holds the 256-bit staging register.  A command goes to the walk
+control, which makes the access in the next maintenance window, or at once
+if no walk runs.  A write writes the SRAM word and sets the valid flop to
+the command's VALID.  A read returns the SRAM word and the valid flop.
+
+Buffer
+------
+
+Cells, chains and the free list
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The buffer holds 256 cells of 64 bytes.  A cell is striped over the four
+256x128 banks: word k of cell c is word c of bank k.  The 256x32 chain
+table has one entry per cell.
+
+.. list-table:: Chain entry
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 7:0
+     - next cell
+   * - 8
+     - end of frame
+   * - 15:9
+     - bytes in the last cell, 1 to 64 (64 as 0)
+   * - 31:16
+     - 0
+
+The free list is threaded through the same table, with head, tail and
+count registers.  After a core reset the table is written with
+``next = c + 1`` for all 256 cells (256 cycles), and ``BUF_READY`` rises.
+A whole chain returns to the free list with one write, ``next`` of the free
+tail set to the chain's head.  The next free cell is read ahead, so that an
+allocation takes one cycle.
+
+Pending records
+~~~~~~~~~~~~~~~
+
+Each port has a ring of records indexed by tag: 8 for port 0 and 4 for
+each 1G port.  A record holds the head and current cell, word position,
+byte count, cell count, the end status, the key-taken flag with timestamp,
+PCP and tag flag, and the decision.  Records complete in tag order, one a
+cycle over all ports in round robin, once end and decision are both known.
+
+The depths follow from the longest time a record is held.  A minimum
+non-IP frame's key is written at its end, 51 ns after the SFD at 10 Gb/s,
+and crosses in about 10 ns.  It can then wait up to three walks (DR-9:
+214 cycles) and takes 70 cycles to its decision, so the record is held
+about 51 + 10 + 253 = 314 ns.  Minimum frames start every 67.2 ns on the
+uplink, so up to 5 records of port 0 are held at once; 8 gives margin and
+a 3-bit tag.  On a 1G port frames start every 672 ns and a record is held
+at most 512 + 10 + 253 = 775 ns, so 2 are held at once; 4 are provided.
+
+Completion
+~~~~~~~~~~
+
+The outcome follows the order of tests in the interface note.  An enqueued
+frame's descriptor is written to its ring, its cells are counted to the
+queue, and its credit returns.  A dropped frame's chain returns to the free
+list and its credit returns.  Each completion gives one ``completion_t``
+event to the counters.
+
+PAUSE
+~~~~~
+
+``pause_req[p]`` is a register set when the free count is below
+``XOFF[p]`` and cleared when it is above ``XON[p]``.
+
+Rings and egress
+~~~~~~~~~~~~~~~~
+
+Ring q occupies addresses ``{q, slot}`` of the 256x128; each ring has
+5-bit read and write slot counts and is full at 32.  The egress takes the
+highest non-empty ring, reads its descriptor, then reads the frame's cells
+word by word from bank 0 to bank 3, following the chain table, and sends
+one beat per bank word.  After the last beat it returns the whole chain to
+the free list and releases the queue's cells.  ``m_axis_tready`` enters a
+two-entry skid buffer, and every output leaves a flop.
+
+Host interface
+--------------
+
+``rxc_ahb_slave`` runs the AHB-Lite protocol on hclk.  A core register
+access is passed to ``rxc_regs`` as a request toggle with address, write
+flag and data; the core answers with a response toggle, read data and an
+error flag.  Both sides are timed together, so no synchronizer is needed.
+The slave holds ``ahb_hreadyout`` low until the response toggle is seen,
+and answers ERROR at once when the core is in reset.
+
+Internal interfaces
+-------------------
+
+These are the signals between units.  Records use the packed types of
+``rxc_pkg``.  Valid and ready follow the usual rule: a transfer happens in
+a cycle with both high.
+
+.. code-block:: systemverilog
+
+   // rxc_port_fifo (one per port; rx side on the receive clock)
+   input  logic rx_clk, rx_rst_n,                   // rx side
+   input  logic core_clk, core_rst_n,               // core side
+   // rx side, from and to the ingress
+   input  logic        rx_word_valid,  input data_word_t rx_word,
+   input  logic        rx_key_valid,   input key_record_t rx_key,
+   input  logic        rx_overrun,                  // one-cycle event
+   output logic        rx_linked,                   // admit frames only while high
+   output logic        rx_link_start,               // one cycle: tags and taken count to zero
+   output logic [3:0]  rx_credits_returned,         // binary, synchronized
+   // core side
+   output logic        word_valid,     output data_word_t word,        input logic word_ready,
+   output logic        key_valid,      output key_record_t key_record, input logic key_ready,
+   output logic        overrun_event,               // one core cycle per overrun
+   output logic        port_flush,                  // drained after a link request
+   input  logic        records_empty,               // no active record of the port
+   input  logic        credit_return,               // one cycle per completed or aborted frame
+   input  logic        buffer_ready,
+   output logic        linked
+
+   // classifier (key queue, walk control, match units, resolve) to the rest
+   input  logic [4:0]        key_valid,  input key_record_t key_record [5],  output logic [4:0] key_ready,
+   output logic              key_taken_valid,  output key_taken_t key_taken,
+   output logic [2:0]        decision_valid,   output decision_t decision [3],  // A, B, prefilter
+   input  logic [63:0]       mcast_hash,
+   input  action_t           default_action,
+   input  logic              rule_request,     // one cycle
+   input  logic              rule_write,  input logic [8:0] rule_number,
+   input  logic              rule_valid,  input logic [255:0] rule_wdata,
+   output logic              rule_done,        // one cycle
+   output logic [255:0]      rule_rdata,  output logic rule_rvalid,
+   input  logic              monitor_clear,
+   output logic [3:0]        backlog_max,
+   output logic [7:0]        latency_max,
+   output logic [15:0]       wait_max,
+   output logic [31:0]       walk_count
+
+   // buffer manager, rings and egress to the rest
+   input  logic [4:0]        word_valid,  input data_word_t word [5],  output logic [4:0] word_ready,
+   input  logic              key_taken_valid,  input key_taken_t key_taken,
+   input  logic [2:0]        decision_valid,   input decision_t decision [3],
+   input  logic [4:0]        port_flush,
+   output logic [4:0]        records_empty,
+   output logic [4:0]        credit_return,
+   output logic              buffer_ready,
+   input  logic [4:0]        port_enable,
+   input  logic [2:0]        default_prio,
+   input  logic [8:0]        queue_allot [8],  input logic [8:0] queue_thresh [8],
+   input  logic [8:0]        xoff [5],         input logic [8:0] xon [5],
+   output logic              completion_valid, output completion_t completion,
+   output logic              abort_valid,      output logic [2:0] abort_port,
+   output logic              tx_frame,         // one cycle per frame sent
+   output logic [8:0]        free_cells,
+   output logic [4:0]        pause_req,
+   // AXI4-Stream master
+   output logic [127:0] m_axis_tdata, output logic [15:0] m_axis_tkeep,
+   output logic m_axis_tlast, output logic m_axis_tvalid, input logic m_axis_tready,
+   output logic [81:0] m_axis_tuser, output logic [2:0] m_axis_tdest
+
+   // rxc_ahb_slave (hclk) and rxc_regs (core)
+   output logic        host_req_toggle,  output logic host_write,
+   output logic [11:2] host_addr,        output logic [31:0] host_wdata,
+   input  logic        host_rsp_toggle,  input logic [31:0] host_rdata,
+   input  logic        host_error,
+   input  logic        core_in_reset     // core register, timed to hclk
+
+   // rxc_ptp_timer
+   output logic [31:0] time_gray,        // ptp domain, Gray coded
+   output logic        ptp_in_reset,     // ptp domain register
+   input  logic        snap_req_toggle,  // from hclk
+   output logic        snap_ack_toggle,  output logic [31:0] snap_value
+
+Verification
+------------
+
+A reference model in SystemVerilog (``model/``) is written from this plan
+and the interface note.  The top-level testbench (``tb/``) is written from
+the same documents, apart from the RTL, and checks every frame against the
+model.  Its workload run sends minimum frames at line rate on all five
+ports, the uplink alternating start lanes 0 and 4, and prints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - meaning
+     - bound
+   * - ``FIGURE offered_mpps``
+     - frames sent on all ports per microsecond over the measured window
+     - at least 20.8
+   * - ``FIGURE classified_mpps``
+     - frames classified per microsecond over the same window
+     - at least 20.8
+   * - ``FIGURE key_backlog_max``
+     - ``KEY_BACKLOG_MAX`` read at the end
+     - at most 5
+   * - ``FIGURE decision_latency_max``
+     - ``DECISION_LATENCY_MAX`` read at the end
+     - at most 76

@@ -58,7 +58,7 @@ package rxc_pkg;
   // KEY RECORD, INGRESS TO CORE
   typedef struct packed {
     key_t                 key;
-    logic                 tagged;
+    logic                 vlan_tagged;           // outer VLAN tag present
     logic [TAG_BITS-1:0]  tag;
     logic [TIME_BITS-1:0] timestamp;
     logic                 ts_valid;
@@ -68,7 +68,7 @@ package rxc_pkg;
   typedef struct packed {
     logic [2:0]           port;
     logic [TAG_BITS-1:0]  tag;
-    logic                 tagged;
+    logic                 vlan_tagged;           // outer VLAN tag present
     logic [2:0]           pcp;
     logic [TIME_BITS-1:0] timestamp;
     logic                 ts_valid;

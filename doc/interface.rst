@@ -176,21 +176,29 @@ Receive interfaces
 A frame starts with the start control character (0xFB, control bit set) on
 lane 0 or on lane 4, followed by preamble bytes (0x55) and the start frame
 delimiter (0xD5), which is the last byte before the destination address.
-Any number of preamble bytes from 1 to 6 (start on lane 0) or 1 to 6 (start
-on lane 4, across the word boundary) is accepted; the SFD is found as the
-first 0xD5 data byte.  The frame ends at the terminate character (0xFD,
-control bit set) on any lane.  Idle (0x07) fills the gaps.  A data lane with
-its control bit set inside a frame, other than the terminate, is a code
-error (for example the error character 0xFE).  A start character inside a
-frame ends that frame as a code error and the new start is not taken.
+Any number of preamble bytes is accepted, and the SFD is found as the first
+0xD5 data byte after the start.  The frame ends at the terminate character
+(0xFD, control bit set) on any lane.  Idle (0x07) fills the gaps.
+
+- A control character inside a frame, other than terminate or start, is
+  stored as a byte and marks the frame as a code error (for example the
+  error character 0xFE).
+- A start character inside a frame ends that frame there as a code error,
+  and the new start is not taken.
+- A control character between the start and the SFD drops the run.
+- A second SFD in one word is not taken and not counted.  This can only
+  happen when a frame of at most 2 bytes ends in lanes 0 to 3 and the next
+  starts on lane 4 with at most 2 preamble bytes.
 
 1G ingress
 ~~~~~~~~~~
 
 A frame is the run of bytes with ``rxq_rxdv`` high.  It starts with
 preamble bytes and the SFD (0xD5); bytes before the SFD are skipped.
-``rxq_rxer`` high with ``rxq_rxdv`` high marks a code error in that frame.
-A run that ends before an SFD is ignored.
+``rxq_rxer`` high with ``rxq_rxdv`` high, in the preamble too, marks a code
+error in that frame.  A run that ends before an SFD is ignored.  After an
+rxq reset a port waits for ``rxq_rxdv`` low before it looks for a frame, so
+that a payload byte of 0xD5 is never taken as an SFD.
 
 Frames
 ~~~~~~
@@ -229,16 +237,18 @@ last byte of the FCS.  Its length grade is the size class in the table.
      - over 1522
      - oversize, dropped
 
-A frame that is still running at 2048 bytes is a jabber: its ingress stops
-storing it there, ends it as oversize (grade 7), and ignores the rest of it.
-A frame with a wrong FCS is dropped.  The FCS is delivered with the frame.
+A frame of 2049 bytes or more is a jabber.  Its ingress stores the first
+2048 bytes, ends it as oversize (grade 7) with no FCS check, and ignores the
+rest of it.  A frame with a wrong FCS is dropped.  The FCS is delivered with
+the frame.
 
 Every frame is timestamped at its SFD with the on-block time, a free-running
 32-bit count of 4 ns ticks.  The timestamp is the count as seen in the
-receive clock domain, so it is a fixed 3 to 4 receive cycles behind the
-count in the ``ptp_clk`` domain.  From the time that a ``ptp_rst_n``
-assertion reaches a receive domain until 8 receive cycles after its release,
-timestamps are marked invalid.
+receive clock domain.  It lies 5 to 6 ticks behind the count at the time
+the SFD is at the input pins on the uplink, and 7 ticks on a 1G port.
+Timestamps are marked invalid from the time that a ``ptp_rst_n`` assertion
+reaches a receive domain until 8 receive cycles after its release, and for
+8 receive cycles after a receive reset.
 
 Admission
 ~~~~~~~~~
@@ -284,8 +294,9 @@ The key is 112 bits.  Bit 0 is the least significant.
      - 0 to 4
 
 IPv4 is EtherType 0x0800 with version 4, and its header length comes from
-IHL.  IPv6 is EtherType 0x86DD; no extension header is followed.  A field
-that lies beyond the end of a short frame is 0.
+IHL.  An IHL below 5 gives no L4 port.  IPv6 is EtherType 0x86DD, and no
+extension header is followed.  A field that lies wholly or partly beyond
+the end of a short frame is 0.
 
 Rules and classification
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -104,6 +104,11 @@ on ``rdata`` in the next cycle, and the word holds until the next read.
 read data only in the cycle after a read, or registers it then.  A write is
 a whole word.  Shared sizes and record formats are in ``rxc_pkg``.
 
+The kit has no multiplexer cell, so ``rxc_clock_mux`` instantiates an
+AO22x2 (``u_cell``) with its own select inverter, and each root is the pin
+``u_cell/Y``.  ``rxc_reset_sync`` ORs ``scan_mode`` after its third flop,
+so that nothing shifted through the chain can reset a domain in scan mode.
+
 Clocks and resets
 -----------------
 
@@ -279,10 +284,21 @@ parser and the packer in parallel.
 - The 10G CRC processes 8 bytes a cycle with a masked final word.  The 1G
   ingress processes one byte a cycle.
 
-The data FIFO is 4 words deep and the key FIFO 2 records deep.  The core
-reads a word from every non-empty port FIFO at least once in 8 core cycles,
-while the fastest writer, the 10G port, gives a word every 7.2 core cycles
-and a key at most once per 8 rx10 cycles, so neither crossing can fill.
+The data FIFO is 4 words deep.  The fastest writer, the 10G port, gives a
+word every 6.4 ns (7.2 core cycles), and the writer sees a read only after
+both pointers have crossed, about 4 core and 2 rx10 cycles.  The core
+therefore reads a word from every non-empty port FIFO at least once in 6
+core cycles.  The key FIFO of port 0 is 4 records deep and those of the 1G
+ports 2.  Runts at the smallest gap give a key in every rx10 cycle for a
+while, so the uplink needs the deeper one.
+
+Core reset state reaches the receive side as ``core_down``, a core register
+that is set by reset and cleared only when the core zeroes its pointers in
+the link handshake.  A synchronized copy of the reset level itself could
+miss a core reset shorter than a receive cycle and leave the receive side
+linked while the core waits for a request.  For the same reason the receive
+side links only when the acknowledge is high and ``core_down`` is low, and
+a receive reset does not clear its request level.
 
 Classifier
 ----------
@@ -361,6 +377,38 @@ control, which makes the access in the next maintenance window, or at once
 if no walk runs.  A write writes the SRAM word and sets the valid flop to
 the command's VALID.  A read returns the SRAM word and the valid flop.
 
+Details settled in the RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The hash index is bits 31:26 of the reflected CRC register (shifted
+  right, polynomial 0xEDB88320) after the sixth byte, with byte 0 first
+  and bit 0 of each byte first.  01:00:5E:00:00:FB gives index 33 and
+  33:33:00:00:00:01 gives 23.
+- Every key passes both hash stages, so keys reach the queue in the order
+  they were taken.  A key is taken only while the waiting keys and the keys
+  in the hash stages number fewer than eight.
+- The wait monitor counts from the cycle in which the key is taken, so it
+  includes the two hash cycles.  The backlog monitor counts the eight places
+  only.  Each walk carries its start cycle through the resolve, and the
+  latency monitor takes the difference when the A decision leaves.
+- The key copies and write-data registers of both channels sit in the walk
+  control, one set per channel.  Chip enable, write enable and address are
+  registered in each match unit.  These registers are equal from reset on,
+  so synthesis must keep registers as written, or it joins them into one
+  central flop.
+- A rule command is taken at the edge after ``rule_request``.  During a walk
+  it reaches the SRAM at edge 64, or at the next edge up to 71 if it comes
+  later, and ``rule_done`` is registered two edges after that.
+  When no walk runs it reaches the SRAM at the next edge, and a walk that
+  would start in the same cycle starts one cycle later.  ``rule_done`` then
+  comes 4 cycles after the request.
+- A write, and a command whose rule number is 64 x ``MATCH_UNITS`` or more,
+  return the staged word and VALID on ``rule_rdata`` and ``rule_rvalid``.
+  The staging register therefore reads back unchanged whether or not
+  ``rxc_regs`` copies them at ``rule_done``.
+- ``key_taken.port`` and the port of every decision come from the key's port
+  field, which the ingress fills.
+
 Buffer
 ------
 
@@ -436,6 +484,56 @@ one beat per bank word.  After the last beat it returns the whole chain to
 the free list and releases the queue's cells.  ``m_axis_tready`` enters a
 two-entry skid buffer, and every output leaves a flop.
 
+Details settled in the RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The banks are ``g_bank[k].u_bank`` and the chain table ``u_chain``, both
+  in ``rxc_buffer_mgr``.  The ring SRAM is ``u_ring_sram`` in
+  ``rxc_desc_rings``.
+- Every word of a frame but the last carries 8 bytes.  Bytes past
+  ``nbytes`` in the last word are stored as zero, and a last word with no
+  bytes takes no cell.
+- Each port holds one word, and ``word_ready`` is high while that place is
+  empty.  Bank writes go ahead of egress reads, in round robin over the
+  ports of each bank, and a word that has waited three cycles goes first.
+  The write reaches the bank one cycle after its grant.  At ingress rates a
+  held word is stored before the next one arrives.
+- The free list keeps up to four cells in a prefetch queue and refills it
+  every two cycles, using the read-ahead data in the cycle it returns.  The
+  build starts with cells 0 to 3 in that queue, so ``free_cells`` counts
+  them and reads 256 from reset on.  ``pause_req`` stays low until the
+  build ends.
+- The chain table serves the build first, then a chain returned to the free
+  list, the ports' link and end writes in round robin, the read-ahead and
+  the egress walk.
+- The write position and counts of the frame being received are kept per
+  port.  The record takes head, tail, cell count, length and end status
+  from the last word, and counts as ended only once the frame's chain
+  writes have been issued, so that none of them can land in a freed cell.
+- A frame that finds no free cell keeps counting its bytes, and its cells
+  return to the free list when it completes.
+- Completion handles one frame at a time, in three cycles.  Test 11 takes
+  the queue's cells before the frame is added.  The priority uses
+  ``DEFAULT_PRIO`` at completion, the descriptor's rule is 0 on a miss and
+  its spare bits are 0.  A dropped frame's ``completion.queue`` is the
+  queue of its action.
+- ``port_flush[p]`` is taken on its rising edge, as a pulse or a level.
+  ``records_empty[p]`` is low from then until the port's store path is idle
+  and none of its records is active, and the port's next tag is then 0.
+  An aborted frame gives ``abort_valid`` and a credit, but no completion
+  event.
+- ``pause_req[p]`` is set whenever the free count is below XOFF, also when
+  it is above XON.
+- Each ring keeps 5-bit read and write slots with a wrap bit.  A descriptor
+  write wins the ring SRAM over an egress read, so that completion never
+  waits.
+- The egress takes the beat count and the last keep from the descriptor
+  length, and reads the chain only for the next cell.  The end flag and
+  byte count are written as in the chain entry table but not read in
+  operation.  A landing buffer of four beats covers the read latency, so
+  the egress can read one bank word a cycle.  It looks at the rings again
+  only after the chain has been returned.
+
 Host interface
 --------------
 
@@ -445,6 +543,33 @@ flag and data; the core answers with a response toggle, read data and an
 error flag.  Both sides are timed together, so no synchronizer is needed.
 The slave holds ``ahb_hreadyout`` low until the response toggle is seen,
 and answers ERROR at once when the core is in reset.
+
+- The slave raises the request in the first cycle of the data phase, when
+  the write data is there, and only while the two toggles agree.
+  ``rxc_regs`` registers the request in the next core cycle, takes a group
+  of 32 words in the cycle after that, and answers in the third cycle.
+  Every core access therefore takes two wait states.
+- The whole range below 0x800 goes to the core, so unmapped addresses there
+  also get ERROR while the core is in reset.
+- The response error flag is set in core reset.  A transfer cut by a core
+  reset too short for the slave to see ends with ERROR all the same.
+- In an hclk reset both request toggles are cleared, because the other side
+  of each handshake follows them in its own reset, and two followers would
+  stay unknown in a four-state simulation.  The core answers within three
+  core cycles, so no core request is open when the reset acts.  The write
+  flag is cleared with the toggle, so a falling toggle costs one read in
+  the core.
+- After an hclk reset, and from the time a timer reset is seen, snapshot
+  requests are refused until the two snapshot toggles have agreed for 16 hclk cycles
+  in a row (57 ns).  This covers one round trip through both synchronizers,
+  so an acknowledge still in flight is never taken as an answer.  The count
+  runs during the hclk reset, so a request right after a long reset is taken.
+- A write to ``TIME_SNAP_CTRL`` while requests are refused gets ERROR
+  whatever its data, because the response is due before the data arrives.
+  It sets ERROR only when bit 0 is 1.
+- Counter events are registered once before the counters.  Each counter and
+  each staged rule word has its own ``rxc_clock_gate``, since they load in a
+  small share of cycles (64 gates).
 
 Internal interfaces
 -------------------
@@ -526,6 +651,149 @@ a cycle with both high.
    output logic        ptp_in_reset,     // ptp domain register
    input  logic        snap_req_toggle,  // from hclk
    output logic        snap_ack_toggle,  output logic [31:0] snap_value
+
+Floorplan
+---------
+
+The outline was fixed from the first full synthesis (``MATCH_UNITS`` = 8):
+85,932 cells with 12,876 um2 of cell area, and 19,822 um2 of macros.  At
+52% starting utilization the core needs 62,881 um2, 307.1 x 204.7 um at
+1.5:1.  The height is rounded up to 95 x 2.16 um, because 2.16 um is a
+whole number of rows (0.27 um) and of M4 tracks (0.048 um), so that macros
+flush with the north edge keep their pins on tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size (um)
+   * - core
+     - 307.80 x 205.20 (63,161 um2, 51.8% at the start)
+   * - die
+     - 312.12 x 209.52, the core inset by 2.16 on every side
+   * - match array
+     - 173.00 x 93.60, flush with the north and east core edges
+   * - buffer row
+     - 127.96 x 84.00, flush with the south edge, its east end 50.00 from the east edge
+   * - wire strip
+     - 7.50 high, under the match array and over the buffer row
+   * - macro halo
+     - 1.0 on every side, kept free of rows
+
+All coordinates below are in the die, whose origin is the SW corner.
+
+Macros
+~~~~~~
+
+Every SRAM has its signal pins on one long edge on M4: west in R0, east in
+MY.  Macros are found by master name and ordered by instance name, and
+every pin edge faces a channel.
+
+- Match array.  Two rows of four 64x256.  Units 0 to 3 face the west
+  channel (x 170.21 to 190.21) and units 4 to 7 the east channel (x 256.71
+  to 276.71), each unit 2k in MY on the left and 2k+1 in R0 on the right,
+  the lower index in the north row.  Units 1 and 4, and 3 and 6, stand back
+  to back.  Each channel holds the compare flops, first-hit state and key
+  copy of its four units.
+- Buffer row.  Three facing pairs, MY on the left and R0 on the right,
+  around 12 um channels: bank 0 and bank 1, bank 2 and bank 3, then the
+  ring SRAM and the chain table nearest the egress column.  The row runs
+  from x 132.00 to 259.96.
+- Wire strip.  A placement blockage from x 136.96 to 259.96 and y 106.26 to
+  113.76 has no rows, so that the match channels open into free wiring.
+  The 20.1 um between the strip and the buffer row is placed normally.
+- Every macro is flush with a core edge or at least 14 um from it, because
+  shorter rows beside a macro lose their taps.  Macro origins lie on the
+  0.048 um M4 track pitch in y.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - stretch
+   * - north
+     - ``rx10_*``, ``rxq_*``, ``ptp_*``, ``pause_req``
+     - from 10 um to the match array
+   * - east
+     - ``m_axis_*``
+     - from 10 um to the match array
+   * - south
+     - ``ahb_*``, ``hresetn``, and ``hclk`` at x = 4
+     - from 12 um to the buffer row
+   * - west
+     - ``scan_*``, and ``core_clk`` and ``core_rst_n`` at y = 4 and 8
+     - from 16 um up
+
+Pins sit on M4 and M6 on the east and west edges and on M5 and M7 on the
+north and south edges, at least two tracks apart.  Signals use M2 to M7.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width (um)
+     - pitch (um)
+   * - M1, M2
+     - rails on every row
+     - 0.018
+     - 0.54
+   * - M5
+     - straps over the rows
+     - 0.12
+     - 5.4
+   * - M5
+     - straps over each SRAM, joined to its M4 supply stripes
+     - 0.12
+     - 2.16
+   * - M6
+     - straps
+     - 0.288
+     - 5.4
+   * - M7
+     - mesh and the block's supply pins, to the die edge
+     - 0.544
+     - 10.8
+
+The M6 to M7 vias use a cut pitch of 0.08 um, because the default array
+breaks the V6 spacing rule.  Taps (TAPCELL_ASAP7_75t_R) stand 50 um apart
+in each row, offset by 25 um in the next, and at both ends of every row
+piece, so that no cell is more than 25 um from a tap on either of its wells.
+
+Scan
+~~~~
+
+After the floorplan every flop becomes its scan twin (SDFH or SDFL of the
+same drive and Vt), with SE on ``scan_en``.  After global placement the
+flops are sorted by clock tree, each tree along a Hilbert curve over the
+core, and the list is cut into 24 chains of equal length (one flop apart).
+A DLLx1 lockup latch, clocked by the last flop of the old tree, stands
+wherever a chain changes tree.  A chain never ends on a flop that samples a
+port or another tree, so no synchronizer's first stage drives a
+``scan_out``.  The first synthesis gives chains of 933 and 934 flops, with
+four lockup latches in all.
+
+Checks
+~~~~~~
+
+``make check-floorplan`` reads the placed DEF and ``flow/settings.tcl`` and
+fails unless: the core has the size above, cells and macros fill 50 to 60%
+of it, every macro is R0 or MY with 10 um free in front of its pin edge and
+a partner across its channel, macros are flush with the core edge or 14 um
+from it and on tracks, the arrays are in their corners, no cell lies in a
+halo or the strip, every port is on its edge, the two clocks are within
+10 um of the SW corner, the 24 chains trace from ``scan_in`` to
+``scan_out`` through every scan flop within 10% of each other and change
+tree only at a latch, and nothing lies above M7.
+``make check-floorplan-selftest`` runs it on a bad floorplan kept in
+``tests/cases/floorplan_bad`` and fails unless each broken rule is caught.
 
 Verification
 ------------

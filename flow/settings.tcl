@@ -1,0 +1,111 @@
+# PLATFORM
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set top rxc_top
+set_thread_count 8
+
+# LIBRARIES
+# Setup is judged at SS. LVT comes first, as in synthesis.
+set vt_flavours {LVT RVT}
+set macro_masters {fakeram7_64x256 fakeram_256x128 fakeram7_256x32}
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25.0
+
+# OUTLINE
+# A 1.5:1 core at 52% of synthesized cells plus macros, fixed from the first
+# synthesis. The height is a multiple of 2.16 um, which is both the row pitch
+# (0.27) and the M4 track pitch (0.048) times a whole number, so that macros
+# flush with the north edge keep their pins on tracks.
+set core_width 307.80
+set core_height 205.20
+set core_margin 2.16
+set target_utilization 52.0
+set placed_utilization {50.0 60.0}
+
+# MACRO ARRAYS
+set match_channel 20.0
+set buffer_channel 12.0
+set egress_column 50.0
+set strip_height 7.5
+set macro_halo 1.0
+set macro_pin_clearance 10.0
+set edge_clearance 14.0
+
+# PINS
+# Edge of the die for each group of ports. The two SW clocks and the core
+# reset enter within corner_reach of that corner, beside the root muxes.
+set pin_sides {
+    top    {rx10_* rxq_* ptp_* pause_req*}
+    right  {m_axis_*}
+    bottom {ahb_* hresetn}
+    left   {scan_*}
+}
+set corner_pins {core_clk hclk}
+set corner_reach 10.0
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M7
+
+# PLACEMENT
+# Repair keeps to the cells that synthesis may use, and flops stay LVT. The
+# weakest drives have poor pin access in this kit.
+set place_density 0.60
+set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* SDF*_ASAP7_75t_R}
+
+# SCAN
+set scan_chains 24
+set scan_balance 0.10
+set lockup_master DLLx1_ASAP7_75t_R
+
+proc read_libraries {} {
+    foreach vt $::vt_flavours {
+        read_liberty $::lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+        foreach group {AO OA SIMPLE} {
+            read_liberty $::lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_211120.lib.gz
+        }
+        read_liberty $::lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+    }
+    foreach macro $::macro_masters {
+        read_liberty $::lib_dir/$macro.lib
+    }
+}
+
+proc read_views {} {
+    read_lef $::platform_dir/lef/asap7_tech_1x_201209.lef
+    foreach tag {L R} {
+        read_lef $::platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+    }
+    foreach macro $::macro_masters {
+        read_lef $::platform_dir/lef/$macro.lef
+    }
+}
+
+# A constraint that names nothing stops the run: while the file is read, an
+# empty query without -quiet is an error instead of a warning.
+proc read_constraints {file} {
+    set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+    foreach query $queries {
+        rename $query strict_$query
+        proc $query {args} [string map [list QUERY $query] {
+            set found [strict_QUERY {*}$args]
+            if {![llength $found] && "-quiet" ni $args} {
+                error "QUERY $args matches nothing"
+            }
+            return $found
+        }]
+    }
+    set failed [catch {read_sdc $file} message]
+    foreach query $queries {
+        rename $query ""
+        rename strict_$query $query
+    }
+    if {$failed} {
+        error $message
+    }
+}
+
+proc set_wire_values {} {
+    source $::platform_dir/setRC.tcl
+}

@@ -39,7 +39,9 @@ set_tie_cells -per_port
 
 # BUILD
 read_sdc -read_dir $::env(SIGNOFF_DIR) $::env(SDC_FILE)
-synthesize
+# The stages and hints guide the equivalence check of the placed netlist.
+synthesize -stages $::env(BUILD_DIR)/stages
+write_hints $::env(BUILD_DIR)/hints
 
 # RESULTS
 write_netlist -flat -paths $netlist

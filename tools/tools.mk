@@ -9,3 +9,8 @@ SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 # too, so that runs repeat exactly.
 PNR = laypnr -threads 8 -no_splash -exit
 PNR_VERSION := $(shell laypnr -version 2>/dev/null)
+
+# EQUIVALENCE
+# eqcheck proves the placed netlist against the RTL, with the stages and
+# hints of synthesis as guides.
+EQUIV = bash tools/equiv.sh

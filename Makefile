@@ -15,7 +15,7 @@ export BUILD_DIR := $(BUILD)
 export NETLIST := $(BUILD)/synth.v
 export SDC_FILE := $(FLOW_SDC)
 
-.PHONY: all synth floorplan scan place image check-floorplan check-floorplan-selftest early ci clean FORCE
+.PHONY: all synth floorplan scan place image check-floorplan check-floorplan-selftest equiv early ci clean FORCE
 all: place
 
 synth: $(BUILD)/synth.v
@@ -83,7 +83,7 @@ $(BUILD)/scan_stitch.odb: $(BUILD)/stamps/scan_stitch.sum
 INPUTS_repair = $(BUILD)/scan_stitch.odb $(FLOW_SDC) flow/settings.tcl flow/repair.tcl
 WORDS_repair = $(WORDS_floorplan)
 $(BUILD)/stamps/repair.sum: $(BUILD)/scan_stitch.odb
-$(BUILD)/place.odb $(BUILD)/place.def &: $(BUILD)/stamps/repair.sum
+$(BUILD)/place.odb $(BUILD)/place.def $(BUILD)/place.v &: $(BUILD)/stamps/repair.sum
 	$(call run_stage,repair,$(PNR) flow/repair.tcl)
 
 # PICTURE
@@ -105,6 +105,10 @@ check-floorplan-selftest:
 	    grep -q "FAIL $$rule" $(BUILD)/selftest/check_floorplan.log || { echo "not caught: $$rule"; exit 1; }; \
 	done
 	@echo "check_floorplan failed the bad case on: $$(cat tests/cases/floorplan_bad/expected | tr '\n' ' ')"
+
+# The placed netlist, with its scan chains, against the RTL in functional mode.
+equiv: $(BUILD)/place.v
+	$(EQUIV) $(BUILD) $< $(RTL_FILES)
 
 early: $(BUILD)/place.def
 	signoff run signoff/$(DESIGN).toml --early $<

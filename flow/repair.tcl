@@ -86,3 +86,4 @@ report_cell_usage > $reports/place_cells.rpt
 
 write_db $build/place.odb
 write_def $build/place.def
+write_verilog $build/place.v

@@ -14,3 +14,15 @@ PNR_VERSION := $(shell laypnr -version 2>/dev/null)
 # eqcheck proves the placed netlist against the RTL, with the stages and
 # hints of synthesis as guides.
 EQUIV = bash tools/equiv.sh
+
+# LAYOUT CHECKS
+# The checks read the layout tool's databases, so they run in it, on four
+# threads, since they write nothing back.
+PNR_CHECK = laypnr -threads 4 -no_splash -exit
+
+# SIMULATION
+# poppy compiles and runs in one call, in four states from X, and exits 1 on
+# $error or a failed assertion. A netlist runs with the cell models' specify
+# blocks off, so every cell is of zero delay.
+simulate = poppy sim --threads 4 -f $(1) --top $(2)
+simulate_netlist = poppy sim --threads 4 -nospecify -f $(1) --top $(2)

@@ -106,6 +106,124 @@ check-floorplan-selftest:
 	done
 	@echo "check_floorplan failed the bad case on: $$(cat tests/cases/floorplan_bad/expected | tr '\n' ' ')"
 
+# LAYOUT CHECKS
+# Each reads the latest database after the clock tree, or the one named by
+# CHECK_DB. The clock report is made at SS unless CHECK_CORNER gives TT or
+# FF, on the parasitics of CHECK_SPEF where one is given.
+CHECK_DB ?= $(firstword $(wildcard $(BUILD)/final.odb $(BUILD)/route.odb) $(BUILD)/cts.odb)
+CHECK_CORNER ?= SS
+CHECK_SPEF ?=
+
+.PHONY: clock-report vt-report hold-report scan-sim xcheck selftest
+.PHONY: clock-report-selftest vt-report-selftest hold-report-selftest scan-sim-selftest xcheck-selftest
+
+# Run a check script, which writes its own report, keep its log, and pass
+# on its exit status.
+define run_check
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@rm -f $(BUILD)/reports/$(1).rpt
+	@CHECK_REPORT=$(BUILD)/reports/$(1).rpt $(2) > $(BUILD)/logs/$(1).log 2>&1; status=$$?; \
+	if [ -f $(BUILD)/reports/$(1).rpt ]; then cat $(BUILD)/reports/$(1).rpt; fi; \
+	if [ $$status -ne 0 ]; then echo "$(1) failed, see $(BUILD)/logs/$(1).log"; fi; \
+	exit $$status
+endef
+
+clock-report: $(CHECK_DB)
+	$(call run_check,clock_report_$(CHECK_CORNER),CHECK_DB=$< CHECK_CORNER=$(CHECK_CORNER) CHECK_SPEF=$(CHECK_SPEF) $(PNR_CHECK) scripts/clock_report.tcl)
+
+vt-report: $(CHECK_DB)
+	$(call run_check,vt_report,CHECK_DB=$< $(PNR_CHECK) scripts/vt_report.tcl)
+
+hold-report: $(CHECK_DB)
+	$(call run_check,hold_buffers,CHECK_DB=$< HOLD_DETAIL=$(BUILD)/reports/hold_buffers_detail.rpt $(PNR_CHECK) scripts/hold_buffers.tcl)
+
+# SIMULATION CHECKS
+# The scan shift runs on the routed netlist once there is one, else on the
+# placed one. The four-state check runs on the RTL unless XCHECK_NETLIST
+# names a netlist.
+SCAN_NETLIST ?= $(firstword $(wildcard $(BUILD)/final.v) $(BUILD)/place.v)
+XCHECK_NETLIST ?=
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SRAM_MODELS := $(sort $(wildcard sim/*.sv))
+CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS := $(addprefix $(CELL_DIR)/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v OA_RVT_TT_201020.v SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v) \
+    $(CELL_DIR)/empty.v
+
+# The kit has simulation models of its RVT cells only. The three Vt share
+# their function, so a netlist is simulated as a copy with RVT cell names.
+rvt_copy = sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(1) > $(2)
+
+# Run a simulation, keep its log, show the testbench's lines, and pass on the
+# exit status. A run that ends without its PASS line has failed.
+define run_sim
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@$(2) > $(BUILD)/logs/$(1).log 2>&1; status=$$?; \
+	grep -E '^(chain |FAIL |scan shift:|xcheck:)' $(BUILD)/logs/$(1).log > $(BUILD)/reports/$(1).rpt; \
+	cat $(BUILD)/reports/$(1).rpt; \
+	grep -qE ', PASS$$' $(BUILD)/reports/$(1).rpt || status=1; \
+	if [ $$status -ne 0 ]; then echo "$(1) failed, see $(BUILD)/logs/$(1).log"; fi; \
+	exit $$status
+endef
+
+scan-sim: $(SCAN_NETLIST)
+	@mkdir -p $(BUILD)/checks
+	@$(call rvt_copy,$<,$(BUILD)/checks/scan_netlist.v)
+	@printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(BUILD)/checks/scan_netlist.v tb/rxc_scan_tb.sv > $(BUILD)/checks/scan_sim.f
+	$(call run_sim,scan_sim,$(call simulate_netlist,$(BUILD)/checks/scan_sim.f,rxc_scan_tb) +chain_report=$(BUILD)/reports/scan_chains.rpt)
+
+xcheck: $(XCHECK_NETLIST)
+	@mkdir -p $(BUILD)/checks
+ifeq ($(XCHECK_NETLIST),)
+	@printf '%s\n' $(DESIGN_FILES) $(SRAM_MODELS) $(CELL_MODELS) tb/rxc_xcheck_tb.sv > $(BUILD)/checks/xcheck.f
+	$(call run_sim,xcheck,$(call simulate,$(BUILD)/checks/xcheck.f,rxc_xcheck_tb))
+else
+	@$(call rvt_copy,$<,$(BUILD)/checks/xcheck_netlist.v)
+	@printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(BUILD)/checks/xcheck_netlist.v tb/rxc_xcheck_tb.sv > $(BUILD)/checks/xcheck.f
+	$(call run_sim,xcheck,$(call simulate_netlist,$(BUILD)/checks/xcheck.f,rxc_xcheck_tb))
+endif
+
+# SELF TESTS
+# A check run on its bad case in tests/cases must fail, and print every line
+# that the case lists in its expected file.
+define expect_failure
+	@mkdir -p $(BUILD)/selftest
+	@if $(2) > $(BUILD)/selftest/$(1).log 2>&1; then \
+	    echo "$(1): the check passed its bad case, see $(BUILD)/selftest/$(1).log"; exit 1; \
+	fi
+	@while read -r line; do \
+	    grep -qE -- "$$line" $(BUILD)/selftest/$(1).log || { echo "$(1): not reported: $$line"; exit 1; }; \
+	done < tests/cases/$(1)/expected
+	@echo "$(1): failed as expected"
+endef
+
+clock-report-selftest:
+	$(call expect_failure,clock_skew,CHECK_DB=tests/cases/clock_skew/bad.def CHECK_SDC=tests/cases/clock_skew/clocks.sdc $(PNR_CHECK) scripts/clock_report.tcl)
+
+vt-report-selftest:
+	$(call expect_failure,slvt_share,CHECK_DB=tests/cases/slvt_share/bad.def $(PNR_CHECK) scripts/vt_report.tcl)
+
+hold-report-selftest:
+	$(call expect_failure,hold_share,CHECK_DB=tests/cases/hold_share/bad.def $(PNR_CHECK) scripts/hold_buffers.tcl)
+
+# Chain 5 is cut in front of its 400th flop.
+scan-sim-selftest: $(SCAN_NETLIST)
+	@mkdir -p $(BUILD)/selftest
+	@tclsh tests/cases/scan_cut/cut_chain.tcl $< $(BUILD)/selftest/scan_cut.v 5 400
+	@$(call rvt_copy,$(BUILD)/selftest/scan_cut.v,$(BUILD)/selftest/scan_cut_rvt.v)
+	@printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(BUILD)/selftest/scan_cut_rvt.v tb/rxc_scan_tb.sv > $(BUILD)/selftest/scan_cut.f
+	$(call expect_failure,scan_cut,$(call simulate_netlist,$(BUILD)/selftest/scan_cut.f,rxc_scan_tb) +chain_report=$(BUILD)/reports/scan_chains.rpt)
+
+xcheck-selftest:
+	@rm -rf $(BUILD)/selftest/xcheck_reset
+	@mkdir -p $(BUILD)/selftest/xcheck_reset
+	@cp --parents $(DESIGN_FILES) $(BUILD)/selftest/xcheck_reset/
+	@patch -s -d $(BUILD)/selftest/xcheck_reset -p0 < tests/cases/xcheck_reset/no_tdest_reset.patch
+	@printf '%s\n' $(addprefix $(BUILD)/selftest/xcheck_reset/,$(DESIGN_FILES)) $(SRAM_MODELS) $(CELL_MODELS) tb/rxc_xcheck_tb.sv \
+	    > $(BUILD)/selftest/xcheck_reset.f
+	$(call expect_failure,xcheck_reset,$(call simulate,$(BUILD)/selftest/xcheck_reset.f,rxc_xcheck_tb))
+
+selftest: check-floorplan-selftest clock-report-selftest vt-report-selftest hold-report-selftest scan-sim-selftest xcheck-selftest
+
 # The placed netlist, with its scan chains, against the RTL in functional mode.
 equiv: $(BUILD)/place.v
 	$(EQUIV) $(BUILD) $< $(RTL_FILES)

@@ -822,3 +822,65 @@ ports, the uplink alternating start lanes 0 and 4, and prints:
    * - ``FIGURE decision_latency_max``
      - ``DECISION_LATENCY_MAX`` read at the end
      - at most 76
+
+Checks beyond sign-off
+~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command does not measure clock skew and insertion, the Vt mix,
+the hold-buffer split, the scan chains in simulation or unknown outputs
+after reset, so we check these with scripts of our own.  The three layout
+reports read the latest database after the clock tree (``CHECK_DB`` names
+another), and each check fails when a limit is exceeded or when it cannot
+run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - make target
+     - what is measured
+     - limit
+   * - ``clock-report``
+     - per functional clock, the spread of the late rising arrival over every register clock pin (flops, lockup latches and SRAMs)
+     - 80 ps
+   * -
+     - core_clk insertion, the latest of these arrivals
+     - 350 ps
+   * -
+     - the largest arrival difference between an hclk and a core_clk register on a path between the two clocks
+     - 30 ps
+   * - ``vt-report``
+     - SLVT cells over all standard cells, taps and fill aside; utilization is printed against the floorplan's figures
+     - 28%
+   * - ``hold-report``
+     - area of the buffers that hold repair added (``hold<N>``) over standard-cell area
+     - 10%
+   * - ``scan-sim``
+     - every chain shifts its own random stream from ``scan_in`` to ``scan_out`` in as many cycles as the chain report lists flops, inverted when that count is odd
+     - exact
+   * - ``xcheck``
+     - no X or Z on ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tkeep``, ``m_axis_tdest``, ``pause_req``, ``ahb_hreadyout`` or ``ahb_hresp`` in 4,000 core cycles after all five resets, with four frames and four register accesses
+     - none
+
+The clock report works at SS with parasitics estimated from placement.
+``CHECK_CORNER=TT`` or ``FF`` loads that corner alone, and ``CHECK_SPEF``
+reads extracted parasitics instead.  Skew compares late arrivals only, so
+that the 5% derate of the constraints does not count as skew.
+
+The hold report counts each buffer once, in the first class that one of the
+registers it serves falls in.  The registers are found forward through
+repeaters and up to four levels of logic.
+
+- SRAM pin: a macro input.
+- Scan shift: an SI or SE pin, or a lockup latch.  This comes before the
+  domain test, because a chain that changes tree also changes domain.
+- Cross-domain: the register's clock root differs from that of a register
+  on the buffer's input side, or the register is a synchronizer's first
+  stage.
+- Functional: the rest, output ports included.
+
+The scan shift runs on the routed netlist once there is one, else on the
+placed netlist, with ``scan_mode`` and ``scan_en`` high.  The four-state
+check runs on the RTL from X, and on a netlist when ``XCHECK_NETLIST``
+names one.  ``make selftest`` runs every check on a bad case kept in
+``tests/cases`` and fails unless the check fails for the reasons that the
+case lists.

@@ -1,0 +1,6 @@
+create_clock -name core_clk -period 888.9 [get_ports core_clk]
+create_clock -name hclk -period 3555.6 [get_ports hclk]
+create_clock -name rx10_clk -period 6400 [get_ports rx10_clk]
+create_clock -name rxq_clk -period 8000 [get_ports rxq_clk]
+create_clock -name ptp_clk -period 4000 [get_ports ptp_clk]
+set_propagated_clock [all_clocks]

@@ -31,32 +31,110 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.8889, "target_ns": 0.8889},
-    {"port": "hclk", "period_ns": 3.5556, "target_ns": 3.5556},
-    {"port": "rx10_clk", "period_ns": 6.4, "target_ns": 6.4},
-    {"port": "rxq_clk", "period_ns": 8.0, "target_ns": 8.0},
-    {"port": "ptp_clk", "period_ns": 4.0, "target_ns": 4.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "hclk",
+      "period_ns": 3.5556,
+      "target_ns": 3.5556
+    },
+    {
+      "port": "rx10_clk",
+      "period_ns": 6.4,
+      "target_ns": 6.4
+    },
+    {
+      "port": "rxq_clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    },
+    {
+      "port": "ptp_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rx10_rst_n", "active": "low", "sync": false},
-    {"port": "rxq_rst_n", "active": "low", "sync": false},
-    {"port": "hresetn", "active": "low", "sync": false},
-    {"port": "ptp_rst_n", "active": "low", "sync": false}
+    {
+      "port": "rx10_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rxq_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ptp_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "rxc_tb",
-    "files": ["model/rxc_model.sv", "tb/rxc_frames.sv", "tb/rxc_tb.sv"],
+    "files": [
+      "model/rxc_model.sv",
+      "tb/rxc_frames.sv",
+      "tb/rxc_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +units=6",
+      "+test=mixed +units=6",
+      "+test=mixed +seed=2 +units=6",
+      "+test=errors +units=6",
+      "+test=limits +units=6",
+      "+test=ahb +units=6",
+      "+test=reset_core +units=6",
+      "+test=reset_rx10 +units=6",
+      "+test=reset_rxq +units=6",
+      "+test=reset_hclk +units=6",
+      "+test=reset_ptp +units=6",
+      "+test=reset_short +units=6"
+    ]
   },
   "spec": "doc/plan.rst",
-  "model": ["model/*.sv"],
-  "macros": ["fakeram7_64x256", "fakeram_256x128", "fakeram7_256x32"],
+  "model": [
+    "model/*.sv"
+  ],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x128",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/flow.sdc"]},
-  "goal": {"figure": "bench_classified_mpps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_classified_mpps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

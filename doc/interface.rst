@@ -587,7 +587,7 @@ The count is captured in the ``ptp_clk`` domain; then BUSY falls, VALID
 rises and ``TIME_SNAP_VALUE`` holds the count.  A request written while
 BUSY is set is ignored.  A request written while the timer is in reset, or
 while the two sides realign after a reset, gets an ERROR response and sets
-ERROR.  A request still open when a timer reset is seen ends with BUSY low
+ERROR, and leaves BUSY low and VALID as it was.  A request still open when a timer reset is seen ends with BUSY low
 and ERROR set.
 
 Requests that meet

@@ -15,7 +15,8 @@ export BUILD_DIR := $(BUILD)
 export NETLIST := $(BUILD)/synth.v
 export SDC_FILE := $(FLOW_SDC)
 
-.PHONY: all synth floorplan scan place image check-floorplan check-floorplan-selftest equiv early ci clean FORCE
+.PHONY: all synth floorplan scan place image check-floorplan check-floorplan-selftest equiv early bench ci clean FORCE
+.PHONY: cts route gds image-final final signoff
 all: place
 
 synth: $(BUILD)/synth.v
@@ -23,6 +24,11 @@ floorplan: $(BUILD)/floorplan.odb
 scan: $(BUILD)/scan_swap.odb
 place: $(BUILD)/place.def
 image: $(BUILD)/place.png
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/final.def
+gds: $(BUILD)/final.gds
+image-final: $(BUILD)/final.png
+final: gds image-final
 
 # STAMPS
 # A stage is redone when the content of its inputs changes. Each stamp holds
@@ -86,9 +92,34 @@ $(BUILD)/stamps/repair.sum: $(BUILD)/scan_stitch.odb
 $(BUILD)/place.odb $(BUILD)/place.def $(BUILD)/place.v &: $(BUILD)/stamps/repair.sum
 	$(call run_stage,repair,$(PNR) flow/repair.tcl)
 
-# PICTURE
+# CLOCK TREE, TIMING AND HOLD REPAIR
+INPUTS_cts = $(BUILD)/place.odb $(FLOW_SDC) flow/settings.tcl flow/timing_reports.tcl flow/cts.tcl $(wildcard $(FLOW_HOOKS)/cts.tcl)
+WORDS_cts = $(WORDS_floorplan)
+$(BUILD)/stamps/cts.sum: $(BUILD)/place.odb
+$(BUILD)/cts.odb $(BUILD)/cts.def &: $(BUILD)/stamps/cts.sum
+	$(call run_stage,cts,$(PNR) flow/cts.tcl)
+
+# ROUTING AND FILL
+INPUTS_route = $(BUILD)/cts.odb $(FLOW_SDC) flow/settings.tcl flow/timing_reports.tcl flow/route.tcl $(wildcard $(FLOW_HOOKS)/route.tcl)
+WORDS_route = $(WORDS_floorplan)
+$(BUILD)/stamps/route.sum: $(BUILD)/cts.odb
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef &: $(BUILD)/stamps/route.sum
+	$(call run_stage,route,$(PNR) flow/route.tcl)
+
+# GDS
+# KLayout streams the routed DEF with the kit's cell layouts, as instances.
+INPUTS_gds = $(BUILD)/final.def flow/gds.py
+WORDS_gds = $(shell klayout -v 2>/dev/null)
+$(BUILD)/stamps/gds.sum: $(BUILD)/final.def
+$(BUILD)/final.gds: $(BUILD)/stamps/gds.sum
+	$(call run_stage,gds,klayout -zz -rd routed_def=$(BUILD)/final.def -rd stream=$@ -rd top=$(TOP) -r flow/gds.py)
+
+# PICTURES
 $(BUILD)/place.png: $(BUILD)/place.def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ openroad -no_splash -exit flow/image.tcl > $(BUILD)/logs/image.log 2>&1
+
+$(BUILD)/final.png: $(BUILD)/final.def flow/image_final.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ openroad -no_splash -exit flow/image_final.tcl > $(BUILD)/logs/image_final.log 2>&1
 
 # CHECKS
 check-floorplan: $(BUILD)/place.def
@@ -231,7 +262,18 @@ equiv: $(BUILD)/place.v
 early: $(BUILD)/place.def
 	signoff run signoff/$(DESIGN).toml --early $<
 
-ci: check-floorplan-selftest check-floorplan early
+# A whole sign-off run takes most of the machine: run one at a time.
+signoff: final
+	signoff run signoff/$(DESIGN).toml
+
+# RTL and testbench checks of sign-off: design description, every bench run,
+# and the mutants.
+bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(BUILD)/signoff_bench
+
+# The flow through placement fails on an unconstrained endpoint, an SDC line
+# that matches nothing, an illegal macro or an unconnected supply.
+ci: place equiv check-floorplan early selftest xcheck bench
 
 clean:
 	rm -rf $(BUILD)

@@ -109,6 +109,19 @@ AO22x2 (``u_cell``) with its own select inverter, and each root is the pin
 ``u_cell/Y``.  ``rxc_reset_sync`` ORs ``scan_mode`` after its third flop,
 so that nothing shifted through the chain can reset a domain in scan mode.
 
+Size
+----
+
+The block was first estimated at about 50,000 cells.  The first synthesis
+gave 85,932 cells at 8 match units, and ``MATCH_UNITS`` was set to 6, the
+accepted count nearest the estimate, which gives about 84,000 cells and 12
+SRAMs (6 x 64x256, 5 x 256x128, 1 x 256x32).  The estimate left out the
+inverter that synthesis puts behind each of the 22,000 flops (ASAP7's scan
+flops have only an inverted output), and it counted the pending records,
+the crossings' storage, the 56 counters and the channel copies of the walk
+control at a fraction of their size.  The planned size is therefore about
+84,000 cells.  The sign-off ceiling is 100,000.
+
 Clocks and resets
 -----------------
 

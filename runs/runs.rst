@@ -1,0 +1,30 @@
+Runs
+====
+
+One row for each run that decided something.  Slack is the worst at SS on
+core_clk unless the record says otherwise; hold is the worst over SS, TT
+and FF; area is standard-cell area without taps and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - 01
+     - ``2be2062``
+     - placement
+     - +83.4
+     - 0
+     - not repaired
+     - not routed
+     - not routed
+     - 12,479 (synthesis)
+     - `first synthesis <01-first-synthesis.rst>`_

@@ -24,7 +24,7 @@ R2-1 to R2-5.  Bench runs are named by their ``+test`` argument.
      - A prefilter reject on port 0 decided before an earlier unicast frame's walk ended; pairing decisions by order swapped the two outcomes.
      - high
      - Tag on every key record, first data word and decision; decisions written by tag.
-     - ``test=tags``: prefilter rejects behind walking unicast frames, checked frame by frame
+     - ``test=workload`` and ``test=mixed``: prefilter rejects on port 0 right behind unicast frames still walking, checked frame by frame
    * - DR-3
      - Back-to-back runts on the uplink (one per 14.4 cycles) overran the key queue and port 0's records; every later decision shifted by one.
      - high

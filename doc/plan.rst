@@ -171,6 +171,19 @@ reset therefore acts two to three cycles after the input falls and needs
 its clock running.  In shift, ``scan_mode`` holds every synchronized reset
 inactive.
 
+Data registers have no reset, and neither have the FIFO pointers, credit
+counts and tags, which only the link handshake clears.  Any other register
+without reset gets a known value during the reset (the link request, the
+timer's count of reset cycles).  Data reaches a valid bit, an enable or a
+state only through a term that a reset register holds at zero until the
+data is valid.  A four-state simulation of the netlist therefore shows no
+unknown control output after reset, although its gates resolve fewer
+unknowns than the RTL does.
+
+The RTL assertions are off while their reset net is low or unknown, and
+until the cycle after its first low edge, so that neither a start from X
+nor one from random values is judged before the reset has acted.
+
 Core and hclk are timed together, with no synchronizer between them.  A
 path between them gets one core cycle.
 
@@ -234,7 +247,9 @@ Receive side (in ``rxc_port_fifo``):
 
 - after the receive reset, or while the core is seen in reset, the side is
   unlinked.  It waits for the acknowledge to be low, then raises the
-  request level;
+  request level.  While the core is seen in reset, the receive reset raises
+  it too, so that the request, which no reset clears, is known after the
+  first reset of both domains;
 - when the acknowledge rises, it sets its write pointers, credit count and
   tag to zero, drops the request and is linked.  The ingress admits frames
   again from the next SFD.
@@ -668,12 +683,13 @@ a cycle with both high.
 Floorplan
 ---------
 
-The outline was fixed from the first full synthesis (``MATCH_UNITS`` = 8):
-85,932 cells with 12,876 um2 of cell area, and 19,822 um2 of macros.  At
-52% starting utilization the core needs 62,881 um2, 307.1 x 204.7 um at
-1.5:1.  The height is rounded up to 95 x 2.16 um, because 2.16 um is a
-whole number of rows (0.27 um) and of M4 tracks (0.048 um), so that macros
-flush with the north edge keep their pins on tracks.
+The outline was fixed from the synthesis at ``MATCH_UNITS`` = 6: 83,945
+cells with 12,479 um2 of cell area, and 16,710 um2 of macros (six 64x256,
+five 256x128 and one 256x32).  At 52% starting utilization the core needs
+56,132 um2, 290.2 x 193.4 um at 1.5:1.  The height is rounded up to
+90 x 2.16 um, because 2.16 um is a whole number of rows (0.27 um) and of M4
+tracks (0.048 um), so that macros flush with the north edge keep their pins
+on tracks.
 
 .. list-table::
    :header-rows: 1
@@ -681,17 +697,19 @@ flush with the north edge keep their pins on tracks.
    * - item
      - size (um)
    * - core
-     - 307.80 x 205.20 (63,161 um2, 51.8% at the start)
+     - 291.60 x 194.40 (56,687 um2, 51.5% at the start)
    * - die
-     - 312.12 x 209.52, the core inset by 2.16 on every side
+     - 295.92 x 198.72, the core inset by 2.16 on every side
    * - match array
-     - 173.00 x 93.60, flush with the north and east core edges
+     - 181.00 x 95.62, flush with the north and east core edges
    * - buffer row
      - 127.96 x 84.00, flush with the south edge, its east end 50.00 from the east edge
    * - wire strip
-     - 7.50 high, under the match array and over the buffer row
+     - 7.50 high, under the south row of the match array and over the buffer row
    * - macro halo
      - 1.0 on every side, kept free of rows
+   * - pin keep-out
+     - 2.0 beyond the halo, in front of each 64x256 pin edge
 
 All coordinates below are in the die, whose origin is the SW corner.
 
@@ -702,19 +720,31 @@ Every SRAM has its signal pins on one long edge on M4: west in R0, east in
 MY.  Macros are found by master name and ordered by instance name, and
 every pin edge faces a channel.
 
-- Match array.  Two rows of four 64x256.  Units 0 to 3 face the west
-  channel (x 170.21 to 190.21) and units 4 to 7 the east channel (x 256.71
-  to 276.71), each unit 2k in MY on the left and 2k+1 in R0 on the right,
-  the lower index in the north row.  Units 1 and 4, and 3 and 6, stand back
-  to back.  Each channel holds the compare flops, first-hit state and key
-  copy of its four units.
+- Match array.  Each group of four units shares one key copy and one
+  write-data register in the walk control, so units 0 to 3 face the west
+  channel (x 146.01 to 170.01) in two rows and units 4 and 5 the east
+  channel (x 236.51 to 260.51) in the north row.  Each unit 2k stands in MY
+  on the left and 2k+1 in R0 on the right, the lower index in the north
+  row, and units 1 and 4 stand back to back.  Each channel holds the
+  compare flops, first-hit state and key copy of its units.
+- The NE corner under units 4 and 5 (x 203.26 to 293.76, y 102 to 149.76)
+  is placed normally.  It extends the buffer and egress column, and the
+  east pins can reach up to it.
+- The two rows of the west column stand 2.016 um apart (42 M4 tracks).
+  Where they abutted, the read data pins at the foot of a north unit and
+  the control pins at the head of the unit below could not both be reached.
+- The 64x256 has a signal pin on every M4 track of its pin edge.  In front
+  of each such edge the halo and the pin keep-out (3 um in all) have no
+  rows, and the match channels are 24 um wide, so that 18 um of rows
+  remain in each.
 - Buffer row.  Three facing pairs, MY on the left and R0 on the right,
   around 12 um channels: bank 0 and bank 1, bank 2 and bank 3, then the
   ring SRAM and the chain table nearest the egress column.  The row runs
-  from x 132.00 to 259.96.
-- Wire strip.  A placement blockage from x 136.96 to 259.96 and y 106.26 to
-  113.76 has no rows, so that the match channels open into free wiring.
-  The 20.1 um between the strip and the buffer row is placed normally.
+  from x 115.80 to 243.76.
+- Wire strip.  A placement blockage from x 115.80 to 203.26 and y 93.44 to
+  100.94 has no rows, so that the west match channel opens into free
+  wiring.  The 7.3 um between the strip and the buffer row is placed
+  normally.
 - Every macro is flush with a core edge or at least 14 um from it, because
   shorter rows beside a macro lose their taps.  Macro origins lie on the
   0.048 um M4 track pitch in y.
@@ -733,7 +763,7 @@ Pins
      - from 10 um to the match array
    * - east
      - ``m_axis_*``
-     - from 10 um to the match array
+     - from 10 um to units 4 and 5
    * - south
      - ``ahb_*``, ``hresetn``, and ``hclk`` at x = 4
      - from 12 um to the buffer row
@@ -741,8 +771,9 @@ Pins
      - ``scan_*``, and ``core_clk`` and ``core_rst_n`` at y = 4 and 8
      - from 16 um up
 
-Pins sit on M4 and M6 on the east and west edges and on M5 and M7 on the
-north and south edges, at least two tracks apart.  Signals use M2 to M7.
+Pins sit on M4 and M6 on the east and west edges and on M5 on the north
+and south edges, at least two tracks apart.  The M7 supply straps run out to
+the die edge, and pins on M7 shorted to them.  Signals use M2 to M7.
 
 Power grid
 ~~~~~~~~~~
@@ -790,8 +821,51 @@ core, and the list is cut into 24 chains of equal length (one flop apart).
 A DLLx1 lockup latch, clocked by the last flop of the old tree, stands
 wherever a chain changes tree.  A chain never ends on a flop that samples a
 port or another tree, so no synchronizer's first stage drives a
-``scan_out``.  The first synthesis gives chains of 933 and 934 flops, with
-four lockup latches in all.
+``scan_out``.  With six match units the chains hold 905 and 906 flops,
+with four lockup latches in all.
+
+Clock tree
+~~~~~~~~~~
+
+Each root mux drives a tree of its own, built on the placed design.  The
+tree buffers (BUFx8, BUFx12 and BUFx16f) and the five root muxes are SLVT:
+with LVT cells the core_clk tree reached 340 ps at SS, and 300 ps with
+SLVT.  Nets above the leaves route on M6 and M7, and the tree is estimated
+on M5 wires.  The builder keeps skew within 60 ps.
+
+- SRAM clocks.  The SRAM clock pins are taken off before the tree is built,
+  since the builder would balance them apart from their registers.  Each
+  SRAM then gets a branch of two SLVT BUFx12: one beside the driver of a
+  tree net one to three levels above the leaf that clocks most of its own
+  address, enable and read registers, and one at its clock pin.  The level
+  is chosen so that the SRAM arrives nearest 10 ps before that leaf, which
+  eases both the 50 ps hold at its inputs and the rule read.  The clock pin
+  lies at the head of the pin edge, up to 80 um from those registers, and a
+  stub from the leaf net itself arrived 90 to 140 ps late.
+- hclk.  Delay buffers on the functional input of the hclk root mux bring
+  its mean arrival within 10 ps of core_clk's at SS.  They stand ahead of
+  the mux, so that scan_clk keeps the arrivals that the builder gave it.
+- scan_clk.  Its tree reaches the five muxes at different times (about 80
+  to 200 ps at SS), so that the five trees end together in shift and
+  capture.
+
+Once the tree stands, the constraints are read again, so that the port
+budgets count from the registers' mean arrival.  Setup is then repaired at
+SS, and hold at SS, TT and FF with 5 ps of margin, with the flow SDC, so
+that shift and capture paths are repaired too.  Both are repaired once more
+on the global routes.
+
+Routing and finish
+~~~~~~~~~~~~~~~~~~
+
+Signals route on M2 to M7, with a quarter of every layer held back in
+global routing, and the run stops on overflow.  The kit's technology LEF
+states no antenna rules, so the antenna check finds nothing and no diodes
+are needed.  After detailed routing every gap in the rows gets a filler of
+its row's Vt, and the taps stay.  The database, DEF and netlist are written
+before extraction, and the GDS is streamed from the DEF with the kit's
+cell layouts as instances.  The kit has no layout for the SRAMs, so they
+keep the pins of their LEF and stand as black boxes.
 
 Checks
 ~~~~~~

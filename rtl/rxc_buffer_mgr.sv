@@ -256,6 +256,21 @@ module rxc_buffer_mgr
   logic [8:0]             drop_free_cells;
   logic [8:0]             queue_cells [QUEUES];
 
+  // ASSERTION ENABLE
+  // Assertions are off while the reset is low or unknown, and until the cycle
+  // after the first clock edge in reset, so that no random start state is
+  // judged. The start values are for simulation, and synthesis drops both
+  // registers.
+  logic reset_seen = 1'b0;
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    checks_on <= reset_seen;
+  end
+
   // PORT STORE PATH
 
   logic free_empty;
@@ -460,11 +475,11 @@ module rxc_buffer_mgr
     assign held_bytes    = in_word[p].nbytes;
     assign held_tag_high = in_word[p].tag[2];
 
-    a_full_words: assert property (@(posedge clk) disable iff (!rst_n)
+    a_full_words: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
       !in_valid[p] || held_last || held_bytes == 4'd8);
-    a_first_between_frames: assert property (@(posedge clk) disable iff (!rst_n)
+    a_first_between_frames: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
       !(store_consume[p] && first) || !in_frame[p]);
-    a_tag_range: assert property (@(posedge clk) disable iff (!rst_n)
+    a_tag_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
       !in_valid[p] || p == 0 || !held_tag_high);
   end
 
@@ -584,9 +599,9 @@ module rxc_buffer_mgr
 
   assign free_cells = free_count;
 
-  a_free_count: assert property (@(posedge clk) disable iff (!rst_n)
+  a_free_count: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     free_count == list_count + 9'(prefetch_count));
-  a_ahead_head_kept: assert property (@(posedge clk) disable iff (!rst_n)
+  a_ahead_head_kept: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     !ahead_return || !append_now || list_count >= 9'd2);
 
   // CHAIN TABLE
@@ -677,7 +692,7 @@ module rxc_buffer_mgr
   assign buffer_ready      = ready_q;
 
   // the egress asks only for cells that are not the last of their frame
-  a_walk_before_end: assert property (@(posedge clk) disable iff (!rst_n)
+  a_walk_before_end: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     !egress_next_valid || !chain_rdata[8]);
 
   // BANKS
@@ -862,11 +877,11 @@ module rxc_buffer_mgr
       end
     end
 
-    a_decision_after_key: assert property (@(posedge clk) disable iff (!rst_n)
+    a_decision_after_key: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
       decision_hit == 3'd0 || rec_key[r] || key_hit);
-    a_one_decision: assert property (@(posedge clk) disable iff (!rst_n)
+    a_one_decision: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
       (decision_hit & (decision_hit - 3'd1)) == 3'd0);
-    a_clear_alone: assert property (@(posedge clk) disable iff (!rst_n)
+    a_clear_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
       !clear_record[r] || !(start_hit || key_hit || decision_hit != 3'd0 || finish_hit || end_hit));
   end
 

@@ -80,7 +80,24 @@ module rxc_desc_rings
   assign descriptor_valid = read_q2;
   assign descriptor       = ring_rdata;
 
-  a_push_room: assert property (@(posedge clk) disable iff (!rst_n) !push_valid || !ring_full[push_queue]);
-  a_pop_filled: assert property (@(posedge clk) disable iff (!rst_n) !pop_valid || ring_nonempty[pop_queue]);
+  // ASSERTIONS
+  // Assertions are off while the reset is low or unknown, and until the cycle
+  // after the first clock edge in reset, so that no random start state is
+  // judged. The start values are for simulation, and synthesis drops both
+  // registers.
+  logic reset_seen = 1'b0;
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    checks_on <= reset_seen;
+  end
+
+  a_push_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
+    !push_valid || !ring_full[push_queue]);
+  a_pop_filled: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
+    !pop_valid || ring_nonempty[pop_queue]);
 
 endmodule

@@ -266,8 +266,23 @@ module rxc_egress
   assign release_valid = (state == RELEASE);
 
   // ASSERTIONS
-  a_frame_not_empty: assert property (@(posedge clk) disable iff (!rst_n)
+  // Assertions are off while the reset is low or unknown, and until the cycle
+  // after the first clock edge in reset, so that no random start state is
+  // judged. The start values are for simulation, and synthesis drops both
+  // registers.
+  logic reset_seen = 1'b0;
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    checks_on <= reset_seen;
+  end
+
+  a_frame_not_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     !(descriptor_valid && state == FETCH) || descriptor.length != '0);
-  a_landing_room: assert property (@(posedge clk) disable iff (!rst_n) !data_valid || slot_count < 3'(SLOTS));
+  a_landing_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
+    !data_valid || slot_count < 3'(SLOTS));
 
 endmodule

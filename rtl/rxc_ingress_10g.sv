@@ -566,7 +566,12 @@ module rxc_ingress_10g
   assign l4_value[15:8] = l4_high_hit ? stage1.data[8*l4_offset[2:0] +: 8] : port_high;
   assign l4_value[7:0] = stage1.data[8*l4_low_offset[2:0] +: 8];
 
-  assign key_fire = stage1_valid && !key_done_before && ((l4_eligible && l4_low_hit) || stage1.last);
+  // The port hit counts only from the fifth word on, where the L4 port of an
+  // eligible frame always lies. Before that the header view still holds words
+  // of the last frame (unknown after power-up), and the term keeps them away
+  // from the key valid.
+  assign key_fire = stage1_valid && !key_done_before
+                    && ((l4_eligible && l4_low_hit && current_index[3:2] != 2'd0) || stage1.last);
 
   always_ff @(posedge rx10_clk) begin
     if (stage1_valid) begin
@@ -630,13 +635,23 @@ module rxc_ingress_10g
   assign rx_word.jabber = stage3.jabber;
   assign rx_word.data = stage3.data;
 
-  // CHECKS
-`ifndef SYNTHESIS
+  // ASSERTIONS
+  // Assertions are off while the reset is low or unknown, and until the cycle
+  // after the first clock edge in reset, so that no random start state is
+  // judged. The start values are for simulation, and synthesis drops both
+  // registers.
+  logic reset_seen = 1'b0;
+  logic checks_on = 1'b0;
+
   always_ff @(posedge rx10_clk) begin
-    if (!flush && queue_count + {1'b0, pushes} - {2'd0, pop} > 3'(QUEUE_DEPTH)) begin
-      $error("10G packer queue overflow");
+    if (!rx10_rst_n) begin
+      reset_seen <= 1'b1;
     end
+    checks_on <= reset_seen;
   end
-`endif
+
+  a_queue_room: assert property (@(posedge rx10_clk) disable iff (rx10_rst_n !== 1'b1 || !checks_on)
+    !(!flush && queue_count + {1'b0, pushes} - {2'd0, pop} > 3'(QUEUE_DEPTH)))
+    else $error("10G packer queue overflow");
 
 endmodule

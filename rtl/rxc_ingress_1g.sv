@@ -260,7 +260,11 @@ module rxc_ingress_1g
     .l4_offset   (l4_offset)
   );
 
-  assign rx_key_valid = !key_done && ((l4_eligible && l4_low_hit) || end_event);
+  // The port hit counts only once the 32 header bytes are in, since the L4
+  // port of an eligible frame always lies beyond them. Before that the header
+  // still holds bytes of the last frame (unknown after power-up), and the
+  // term keeps them away from the key valid.
+  assign rx_key_valid = !key_done && ((l4_eligible && l4_low_hit && offset[11:5] != 7'd0) || end_event);
   assign rx_key.key = key;
   assign rx_key.vlan_tagged = outer_tag;
   assign rx_key.tag = frame_tag;

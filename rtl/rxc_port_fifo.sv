@@ -108,13 +108,19 @@ module rxc_port_fifo
   // RECEIVE SIDE LINK
   // The request is not cleared by the receive reset, so that a reset in the
   // middle of a handshake neither withdraws a request that the core is about
-  // to acknowledge nor raises one that meets a stale acknowledge.
+  // to acknowledge nor raises one that meets a stale acknowledge. While the
+  // core is seen in reset and the acknowledge is low, the reset raises it, as
+  // the first cycle after the release would. This gives the request, which
+  // has no other reset, a known value after the first reset of both domains.
   assign rx_link_event = rx_rst_n && !rx_linked && link_request && ack_at_rx && !down_at_rx;
   assign rx_link_start = rx_link_event;
 
   always_ff @(posedge rx_clk) begin
     if (!rx_rst_n) begin
       rx_linked <= 1'b0;
+      if (down_at_rx && !ack_at_rx) begin
+        link_request <= 1'b1;
+      end
     end else begin
       if (rx_linked) begin
         if (down_at_rx) begin
@@ -300,16 +306,26 @@ module rxc_port_fifo
     overrun_event <= core_rst_n && linked && overrun_at_core != overrun_seen;
   end
 
-  // CHECKS
-`ifndef SYNTHESIS
+  // ASSERTIONS
+  // Assertions are off while the receive reset is low or unknown, and until
+  // the cycle after the first clock edge in reset, so that no random start
+  // state is judged. The start values are for simulation, and synthesis
+  // drops both registers.
+  logic rx_reset_seen = 1'b0;
+  logic rx_checks_on = 1'b0;
+
   always_ff @(posedge rx_clk) begin
-    if (data_wr_en && data_full) begin
-      $error("port %0d: data word written to a full FIFO", PORT);
+    if (!rx_rst_n) begin
+      rx_reset_seen <= 1'b1;
     end
-    if (key_wr_en && key_full) begin
-      $error("port %0d: key record written to a full FIFO", PORT);
-    end
+    rx_checks_on <= rx_reset_seen;
   end
-`endif
+
+  a_data_room: assert property (@(posedge rx_clk) disable iff (rx_rst_n !== 1'b1 || !rx_checks_on)
+    !(data_wr_en && data_full))
+    else $error("port %0d: data word written to a full FIFO", PORT);
+  a_key_room: assert property (@(posedge rx_clk) disable iff (rx_rst_n !== 1'b1 || !rx_checks_on)
+    !(key_wr_en && key_full))
+    else $error("port %0d: key record written to a full FIFO", PORT);
 
 endmodule

@@ -10,7 +10,7 @@ module rxc_ptp_timer (
 );
 
   logic [31:0] count;
-  logic [1:0]  reset_cycles;
+  logic [1:0]  reset_cycles;     // thermometer code
   logic        request_at_ptp;
 
   rxc_sync #(.WIDTH(1)) u_request_sync (
@@ -39,11 +39,12 @@ module rxc_ptp_timer (
   // SNAPSHOT
   // In reset the acknowledge follows the request only from the third cycle,
   // so that hclk sees ptp_in_reset before any toggle that the reset causes.
+  // The cycles are counted by shifting in ones, so that the count is known
+  // after two cycles of reset whatever value it had at power-up.
   always_ff @(posedge ptp_clk) begin
     if (!ptp_rst_n) begin
-      if (reset_cycles != 2'd2) begin
-        reset_cycles <= reset_cycles + 2'd1;
-      end else begin
+      reset_cycles <= {reset_cycles[0], 1'b1};
+      if (reset_cycles[1]) begin
         snap_ack_toggle <= request_at_ptp;
       end
     end else begin

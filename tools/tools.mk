@@ -10,6 +10,11 @@ SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 PNR = laypnr -threads 8 -no_splash -exit
 PNR_VERSION := $(shell laypnr -version 2>/dev/null)
 
+# Settings and steps that only laypnr knows, such as its crosstalk repair and
+# its repair on extracted wires, are sourced by the stage scripts from this
+# folder.
+export FLOW_HOOKS := tools/hooks
+
 # EQUIVALENCE
 # eqcheck proves the placed netlist against the RTL, with the stages and
 # hints of synthesis as guides.

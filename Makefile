@@ -100,7 +100,7 @@ $(BUILD)/cts.odb $(BUILD)/cts.def &: $(BUILD)/stamps/cts.sum
 	$(call run_stage,cts,$(PNR) flow/cts.tcl)
 
 # ROUTING AND FILL
-INPUTS_route = $(BUILD)/cts.odb $(FLOW_SDC) flow/settings.tcl flow/timing_reports.tcl flow/route.tcl $(wildcard $(FLOW_HOOKS)/route.tcl)
+INPUTS_route = $(BUILD)/cts.odb $(FLOW_SDC) flow/settings.tcl flow/timing_reports.tcl flow/route.tcl $(wildcard $(FLOW_HOOKS)/route*.tcl)
 WORDS_route = $(WORDS_floorplan)
 $(BUILD)/stamps/route.sum: $(BUILD)/cts.odb
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef &: $(BUILD)/stamps/route.sum

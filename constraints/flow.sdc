@@ -24,6 +24,10 @@ set_clock_uncertainty -hold 10 [all_clocks]
 # repaired against scan_clk.
 set_clock_groups -physically_exclusive -group {scan_clk} -group {core_clk hclk rx10_clk rxq_clk ptp_clk}
 
+# scan_mode is static in either mode, so the root muxes, where it meets both
+# clocks, get no inferred clock gating check.
+set_disable_inferred_clock_gating [get_cells {u_*_clock_mux.u_cell}]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

@@ -842,9 +842,11 @@ on M5 wires.  The builder keeps skew within 60 ps.
   eases both the 50 ps hold at its inputs and the rule read.  The clock pin
   lies at the head of the pin edge, up to 80 um from those registers, and a
   stub from the leaf net itself arrived 90 to 140 ps late.
-- hclk.  Delay buffers on the functional input of the hclk root mux bring
-  its mean arrival within 10 ps of core_clk's at SS.  They stand ahead of
-  the mux, so that scan_clk keeps the arrivals that the builder gave it.
+- hclk.  SLVT delay buffers on the functional input of the hclk root mux
+  bring its mean arrival within 5 ps of core_clk's at TT.  They stand ahead
+  of the mux, so that scan_clk keeps the arrivals that the builder gave it.
+  The hclk path has more wire and fewer cells than core_clk's and slows
+  less from FF to SS, so the match is made between the corners.
 - scan_clk.  Its tree reaches the five muxes at different times (about 80
   to 200 ps at SS), so that the five trees end together in shift and
   capture.
@@ -853,7 +855,8 @@ Once the tree stands, the constraints are read again, so that the port
 budgets count from the registers' mean arrival.  Setup is then repaired at
 SS, and hold at SS, TT and FF with 5 ps of margin, with the flow SDC, so
 that shift and capture paths are repaired too.  Both are repaired once more
-on the global routes.
+on the global routes, hold with 10 ps of margin, because the extracted
+wires came out up to 10 ps faster than the global routes foretold.
 
 Routing and finish
 ~~~~~~~~~~~~~~~~~~
@@ -861,11 +864,14 @@ Routing and finish
 Signals route on M2 to M7, with a quarter of every layer held back in
 global routing, and the run stops on overflow.  The kit's technology LEF
 states no antenna rules, so the antenna check finds nothing and no diodes
-are needed.  After detailed routing every gap in the rows gets a filler of
-its row's Vt, and the taps stay.  The database, DEF and netlist are written
-before extraction, and the GDS is streamed from the DEF with the kit's
-cell layouts as instances.  The kit has no layout for the SRAMs, so they
-keep the pins of their LEF and stand as black boxes.
+are needed.  After detailed routing, timing is repaired once more on
+extracted wires, which came out up to 10 ps faster than the global routes
+on long port wires, and the changes are routed.  Every gap in the rows then
+gets a filler of its row's Vt, and the taps stay.  The database, DEF and
+netlist are written before the last extraction, and the GDS is streamed
+from the DEF with the kit's cell layouts as instances.  The kit has no
+layout for the SRAMs, so they keep the pins of their LEF and stand as
+black boxes.
 
 Checks
 ~~~~~~

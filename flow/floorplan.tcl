@@ -55,23 +55,27 @@ proc place_on_grid {name x y orientation} {
 }
 
 # MATCH ARRAY
-# Flush with the north and east edges: two rows, each of two facing pairs
-# around a logic channel. Units 0 to 3 face the west channel and units 4 to 7
-# the east one, so each channel holds the logic of one key copy. MY puts the
-# pin edge east, R0 west.
+# Flush with the north and east edges, facing pairs around a logic channel.
+# Units 0 to 3 face the west channel in two rows and units 4 and 5 the east
+# one in the north row, since each group of four shares one key copy and
+# write-data register. The NE corner under units 4 and 5 stays free for the
+# egress. MY puts the pin edge east, R0 west. The two rows stand
+# match_row_gap apart, because the read data pins at the foot of a north
+# unit and the control pins at the head of the south one could not both be
+# reached where the two abutted.
 set rule_srams [macros_of fakeram7_64x256]
 lassign [macro_size fakeram7_64x256] rule_width rule_height
 set pairs [expr {([llength $rule_srams] + 3) / 4}]
 set pair_width [expr {2 * $rule_width + $match_channel}]
 set match_left [expr {$core_right - $pairs * $pair_width}]
-set match_bottom [expr {$core_top - 2 * $rule_height}]
+set match_bottom [expr {$core_top - 2 * $rule_height - $match_row_gap}]
 set index 0
 foreach name $rule_srams {
     set pair [expr {$index / 4}]
     set row [expr {($index / 2) % 2}]
     set side [expr {$index % 2}]
     set x [expr {$match_left + $pair * $pair_width + $side * ($rule_width + $match_channel)}]
-    set y [expr {$core_top - ($row + 1) * $rule_height}]
+    set y [expr {$core_top - ($row + 1) * $rule_height - $row * $match_row_gap}]
     place_on_grid $name $x $y [lindex {MY R0} $side]
     incr index
 }
@@ -100,35 +104,62 @@ foreach name $row_masters {
 }
 
 # WIRE STRIP
-# The strip under the match array, above the buffer row, carries wires only:
-# the channel mouths open into it, so no cell is placed there.
+# The strip under the south row of the match array, above the buffer row,
+# carries wires only: the west channel opens into it, so no cell is placed
+# there.
+set south_row_right $match_left
+foreach name $rule_srams {
+    set box [[[ord::get_db_block] findInst $name] getBBox]
+    if {abs([ord::dbu_to_microns [$box yMin]] - $match_bottom) < 0.05} {
+        set south_row_right [expr {max($south_row_right, [ord::dbu_to_microns [$box xMax]])}]
+    }
+}
 set strip [list [expr {max($buffer_left, $match_left)}] [expr {$match_bottom - $strip_height}] \
-    [expr {min($buffer_right, $core_right)}] $match_bottom]
+    [expr {min($buffer_right, $south_row_right)}] $match_bottom]
 create_blockage -region $strip
 
+# PIN KEEP-OUTS
+# The 64x256 carries a signal pin on every M4 track of its pin edge, and the
+# router left shorts and spacing faults within 3 um of those edges where the
+# channel cells stood at the halo. A strip of rule_pin_keepout in front of
+# each such edge has no rows, so that the pins can be reached from above.
+set row_cuts [list $strip]
+foreach name $rule_srams {
+    set box [[[ord::get_db_block] findInst $name] getBBox]
+    lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}] x1 y1 x2 y2
+    if {[[[ord::get_db_block] findInst $name] getOrient] eq "MY"} {
+        lappend row_cuts [list $x2 $y1 [expr {$x2 + $macro_halo + $rule_pin_keepout}] $y2]
+    } else {
+        lappend row_cuts [list [expr {$x1 - $macro_halo - $rule_pin_keepout}] $y1 $x1 $y2]
+    }
+}
+
 # ROWS AND TAPS
-# Rows under the strip are cut as well, so that no tap or endcap lands there.
+# Rows under the strip and the pin keep-outs are cut as well, so that no tap
+# or endcap lands there.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 set block [ord::get_db_block]
-lassign [lmap value $strip {ord::microns_to_dbu $value}] strip_left strip_bottom strip_right strip_top
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] >= $strip_top || [$box yMax] <= $strip_bottom} continue
-    if {[$box xMax] <= $strip_left || [$box xMin] >= $strip_right} continue
-    set row_site [$row getSite]
-    set step [$row getSpacing]
-    lassign [$row getOrigin] origin_x origin_y
-    set name [$row getName]
-    set orient [$row getOrient]
-    set before [expr {($strip_left - $origin_x) / $step}]
-    set after_x [expr {$origin_x + int(ceil(double($strip_right - $origin_x) / $step)) * $step}]
-    set after [expr {([$box xMax] - $after_x) / $step}]
-    odb::dbRow_destroy $row
-    if {$before > 0} {
-        odb::dbRow_create $block ${name}_west $row_site $origin_x $origin_y $orient HORIZONTAL $before $step
-    }
-    if {$after > 0} {
-        odb::dbRow_create $block ${name}_east $row_site $after_x $origin_y $orient HORIZONTAL $after $step
+foreach cut $row_cuts {
+    lassign [lmap value $cut {ord::microns_to_dbu $value}] cut_left cut_bottom cut_right cut_top
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] >= $cut_top || [$box yMax] <= $cut_bottom} continue
+        if {[$box xMax] <= $cut_left || [$box xMin] >= $cut_right} continue
+        set row_site [$row getSite]
+        set step [$row getSpacing]
+        lassign [$row getOrigin] origin_x origin_y
+        set name [$row getName]
+        set orient [$row getOrient]
+        set before [expr {max(0, ($cut_left - $origin_x) / $step)}]
+        set after_x [expr {$origin_x + int(ceil(double($cut_right - $origin_x) / $step)) * $step}]
+        set after [expr {([$box xMax] - $after_x) / $step}]
+        odb::dbRow_destroy $row
+        if {$before > 0} {
+            odb::dbRow_create $block ${name}_west $row_site $origin_x $origin_y $orient HORIZONTAL $before $step
+        }
+        if {$after > 0} {
+            odb::dbRow_create $block ${name}_east $row_site $after_x $origin_y $orient HORIZONTAL $after $step
+        }
     }
 }
 tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
@@ -140,9 +171,16 @@ tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_di
 # the buffer row, and test on the west edge. The SW clocks and the core reset
 # are fixed first, beside the root muxes.
 set die_top [expr {$core_top + $core_margin}]
+set east_bottom $core_top
+foreach name $rule_srams {
+    set box [[[ord::get_db_block] findInst $name] getBBox]
+    if {[ord::dbu_to_microns [$box xMax]] > $core_right - 0.05} {
+        set east_bottom [expr {min($east_bottom, [ord::dbu_to_microns [$box yMin]])}]
+    }
+}
 set regions [dict create \
     top "top:10-[expr {int($match_left - 2)}]" \
-    right "right:10-[expr {int($match_bottom - 2)}]" \
+    right "right:10-[expr {int($east_bottom - 2)}]" \
     bottom "bottom:12-[expr {int($buffer_left - 2)}]" \
     left "left:16-[expr {int($die_top - 10)}]"]
 place_pin -pin_name core_clk -layer M4 -location {0 4.0} -force_to_die_boundary
@@ -151,7 +189,9 @@ place_pin -pin_name hclk -layer M5 -location {4.0 0} -force_to_die_boundary
 dict for {side patterns} $pin_sides {
     set_io_pin_constraint -region [dict get $regions $side] -pin_names [get_ports $patterns]
 }
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+# North and south pins keep to M5, because the M7 supply straps run out to
+# the die edge, where pins on M7 shorted to them.
+place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks
 
 # POWER GRID
 source flow/pdn.tcl

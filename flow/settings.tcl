@@ -5,8 +5,10 @@ set top rxc_top
 set_thread_count 8
 
 # LIBRARIES
-# Setup is judged at SS. LVT comes first, as in synthesis.
+# Setup is judged at SS. LVT comes first, as in synthesis. From the clock
+# tree on, SLVT joins for the tree buffers and for repair where it must.
 set vt_flavours {LVT RVT}
+set tree_vt_flavours {LVT RVT SLVT}
 set macro_masters {fakeram7_64x256 fakeram_256x128 fakeram7_256x32}
 set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
@@ -14,21 +16,23 @@ set tap_distance 25.0
 
 # OUTLINE
 # A 1.5:1 core at 52% of synthesized cells plus macros, fixed from the first
-# synthesis. The height is a multiple of 2.16 um, which is both the row pitch
-# (0.27) and the M4 track pitch (0.048) times a whole number, so that macros
-# flush with the north edge keep their pins on tracks.
-set core_width 307.80
-set core_height 205.20
+# synthesis with six match units. The height is a multiple of 2.16 um, which
+# is both the row pitch (0.27) and the M4 track pitch (0.048) times a whole
+# number, so that macros flush with the north edge keep their pins on tracks.
+set core_width 291.60
+set core_height 194.40
 set core_margin 2.16
 set target_utilization 52.0
 set placed_utilization {50.0 60.0}
 
 # MACRO ARRAYS
-set match_channel 20.0
+set match_channel 24.0
+set match_row_gap 2.016
 set buffer_channel 12.0
 set egress_column 50.0
 set strip_height 7.5
 set macro_halo 1.0
+set rule_pin_keepout 2.0
 set macro_pin_clearance 10.0
 set edge_clearance 14.0
 
@@ -44,7 +48,7 @@ set pin_sides {
 set corner_pins {core_clk hclk}
 set corner_reach 10.0
 
-# ROUTING
+# ROUTING LAYERS
 set min_routing_layer M2
 set max_routing_layer M7
 
@@ -59,6 +63,40 @@ set scan_chains 24
 set scan_balance 0.10
 set lockup_master DLLx1_ASAP7_75t_R
 
+# CLOCK TREE
+# The tree is estimated on M5, whose 19 ohm/um is nearer its real wires than
+# the platform's 51. Trunk nets, which reach no register, route on M6 and M7.
+# SLVT buffers take the core_clk tree from about 340 to 300 ps at SS.
+set clock_estimate_layer M5
+set clock_trunk_layers M6-M7
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_skew 60.0
+set sram_clock_pin clk
+set sram_clock_buffer BUFx12_ASAP7_75t_SL
+set sram_lead 10.0
+set hclk_delay_buffer BUFx2_ASAP7_75t_SL
+set hclk_match 5.0
+
+# CORNERS
+# Setup is repaired at SS, hold at SS, TT and FF. The SRAM views are typical
+# only and serve at every corner.
+set corners {SS TT FF}
+set hold_margin 5.0
+
+# ROUTING AND FILL
+# Hold repair on global routes keeps more in hand than after the tree,
+# because the extracted wires came out up to 10 ps faster than the global
+# routes foretold. Each Vt has its own fillers, since a row of one implant
+# takes no filler of another.
+set route_adjustment 0.25
+set route_hold_margin 10.0
+set filler_masters {
+    FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
+
 proc read_libraries {} {
     foreach vt $::vt_flavours {
         read_liberty $::lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
@@ -72,9 +110,25 @@ proc read_libraries {} {
     }
 }
 
+proc read_corner_libraries {} {
+    define_corners {*}$::corners
+    foreach corner $::corners {
+        foreach vt $::tree_vt_flavours {
+            read_liberty -corner $corner $::lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+            foreach group {AO OA SIMPLE} {
+                read_liberty -corner $corner $::lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
+            }
+            read_liberty -corner $corner $::lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+        }
+        foreach macro $::macro_masters {
+            read_liberty -corner $corner $::lib_dir/$macro.lib
+        }
+    }
+}
+
 proc read_views {} {
     read_lef $::platform_dir/lef/asap7_tech_1x_201209.lef
-    foreach tag {L R} {
+    foreach tag {L R SL} {
         read_lef $::platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
     }
     foreach macro $::macro_masters {
@@ -108,4 +162,12 @@ proc read_constraints {file} {
 
 proc set_wire_values {} {
     source $::platform_dir/setRC.tcl
+}
+
+# Settings and steps that only the tool of a stage knows are kept with its
+# command lines, in the folder that FLOW_HOOKS names.
+proc source_hooks {stage} {
+    if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$stage.tcl]} {
+        uplevel #0 [list source $::env(FLOW_HOOKS)/$stage.tcl]
+    }
 }

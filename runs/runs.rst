@@ -28,3 +28,13 @@ and FF; area is standard-cell area without taps and fill.
      - not routed
      - 12,479 (synthesis)
      - `first synthesis <01-first-synthesis.rst>`_
+   * - 02
+     - working tree on ``31dee75``
+     - GDS
+     - +26.3
+     - 0
+     - +9.5 (FF)
+     - none; 1,024 tracks over the derated capacity
+     - 0
+     - 15,507
+     - `clock tree, routing and GDS <02-clock-tree-and-route.rst>`_

@@ -7,7 +7,7 @@ set corner [string toupper [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHE
 if {$corner ni {SS TT FF}} {
     error "corner $corner is none of SS, TT and FF"
 }
-foreach vt $vt_flavours {
+foreach vt $tree_vt_flavours {
     read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
     foreach group {AO OA SIMPLE} {
         read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz

@@ -1,0 +1,73 @@
+import os
+import sys
+
+import pya
+
+# KLayout passes routed_def, stream and top with -rd.
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+flavours = ["L", "R", "SL"]
+macros = os.environ["MACROS"].split()
+
+# The LEF paths of the kit's .lyt count from the DEF's folder, and a DEF
+# streamed from elsewhere loses its vias with only a warning, so they are
+# given here in full.
+lefs = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
+lefs += [os.path.join(platform, "lef", f"asap7sc7p5t_28_{tag}_1x_220121a.lef") for tag in flavours]
+lefs += [os.path.join(platform, "lef", f"{macro}.lef") for macro in macros]
+cell_layouts = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{tag}_220121a.gds") for tag in flavours]
+
+tech = pya.Technology()
+tech.load(os.path.join(platform, "KLayout", "asap7.lyt"))
+options = tech.load_layout_options
+options.lefdef_config.lef_files = lefs
+
+# The kit's LEFs name a foreign layout for every cell, which would leave the
+# SRAMs empty. Their LEF pins are drawn instead, so that the routed wires end
+# on metal; the standard cells are replaced below.
+options.lefdef_config.macro_resolution_mode = 1
+options.lefdef_config.produce_placement_blockages = False
+options.lefdef_config.produce_regions = False
+
+# DEF
+layout = pya.Layout()
+layout.read(routed_def, options)
+if not layout.has_cell(top):
+    sys.exit(f"{top} is not in the DEF")
+
+# CELLS
+# Each standard cell is emptied of what the LEF gave it and takes the kit's
+# layout under the same name. The SRAMs have no layout in the kit, so they
+# keep their LEF pins and stay black boxes.
+kit_names = set()
+for path in cell_layouts:
+    library = pya.Layout()
+    library.read(path)
+    kit_names.update(cell.name for cell in library.each_cell())
+for cell in layout.each_cell():
+    if cell.name in kit_names:
+        cell.clear()
+for path in cell_layouts:
+    layout.read(path)
+
+# TOP ONLY
+# The kit's files hold every cell of the library; only those placed are kept.
+streamed = pya.Layout()
+streamed.dbu = layout.dbu
+streamed.create_cell(top).copy_tree(layout.cell(top))
+
+# Besides the top, the SRAMs and the vias that the DEF reader makes, every
+# cell must be one of the kit's.
+foreign = [cell.name for cell in streamed.each_cell()
+           if cell.name not in kit_names and cell.name not in macros and cell.name != top
+           and not cell.name.startswith("VIA_")]
+if foreign:
+    sys.exit(f"no layout in the kit for {len(foreign)} cells, such as {', '.join(sorted(foreign)[:5])}")
+tops = [cell.name for cell in streamed.top_cells()]
+if tops != [top]:
+    sys.exit(f"top cells {tops}, expected {top} alone")
+
+# No time stamps, so that the same DEF gives the same file.
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+streamed.write(stream, save)
+print(f"wrote {stream}: {sum(1 for _ in streamed.each_cell())} cells under {top}")

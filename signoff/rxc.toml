@@ -112,3 +112,29 @@ reason = "snapshot acknowledge toggle and timer reset state from ptp into the hc
 scheme = "qualified"
 from = ["u_ptp_timer.snap_value*"]
 reason = "the captured count is held from the acknowledge toggle until the next request, and hclk takes it on the synchronized toggle edge"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "rxc_ahb_slave"
+text = ["default: begin"]
+reason = "state_t uses five of its eight codes, and the reset and every assignment give one of the five"
+
+[[coverage.exclude]]
+module = "rxc_port_fifo"
+text = ["default: begin"]
+reason = "core_state_t uses seven of its eight codes, and the reset and every assignment give one of the seven"
+
+[[coverage.exclude]]
+module = "rxc_buffer_mgr"
+text = ["default: flush_state[p] <= FLUSH_IDLE;"]
+reason = "flush_state_t uses three of its four codes, and the reset and every assignment give one of the three"
+
+[[coverage.exclude]]
+module = "rxc_regs"
+text = ["default: ;"]
+reason = "the completion cause comes from the buffer manager, which gives only the twelve codes of cause_t"
+
+[[coverage.exclude]]
+module = "rxc_walk_ctrl"
+text = ["else if (accept && !in_range)"]
+reason = "rxc_regs sends no rule command numbered 64 x MATCH_UNITS or above, so the walk control never takes one"

@@ -1,9 +1,185 @@
 `timescale 1ns/1ps
 
+package rxc_tb_pkg;
+
+  import rxc_model_pkg::*;
+  import rxc_frames_pkg::*;
+
+  // Functions kept out of line stand here and not in the module.  Verilator makes such a
+  // function of the module a member of the root class, and the sign-off build cannot then
+  // move a long process of the module into a file of its own.
+
+  // RESULT
+  function automatic void fail(string reason);
+    /*verilator no_inline_task*/
+    $display("BENCH FAIL %s (at %0.1f ns)", reason, $realtime);
+    $error("%s", reason);
+    $finish;
+  endfunction
+
+  // REGISTER MAP
+  function automatic bit core_mapped(int address);
+    /*verilator no_inline_task*/
+    if (address <= REG_DEFAULT_PRIO)
+      return 1;
+    if (address >= REG_MCAST_HASH_LO && address <= REG_RULE_CMD)
+      return 1;
+    if (address >= REG_RULE_DATA && address < REG_RULE_DATA + 32)
+      return 1;
+    if (address >= REG_QUEUE_ALLOT && address < REG_QUEUE_ALLOT + 64)
+      return 1;
+    if (address >= REG_PAUSE_LEVEL && address < REG_PAUSE_LEVEL + 20)
+      return 1;
+    if (address >= REG_MON_CTRL && address <= REG_WALK_COUNT)
+      return 1;
+    if (address >= REG_PORT_COUNTERS && address < REG_ENQUEUED + 32)
+      return 1;
+    return 0;
+  endfunction
+
+  function automatic void check_waits(int address, int waits);
+    /*verilator no_inline_task*/
+    address = address & 'hFFF;
+    if (address < 'h800 && core_mapped(address) && waits != 2)
+      fail($sformatf("core register 0x%03h answered after %0d wait states", address, waits));
+    if ((address == REG_TIME_SNAP_CTRL || address == REG_TIME_SNAP_VALUE) && waits != 0)
+      fail($sformatf("host register 0x%03h answered after %0d wait states", address, waits));
+  endfunction
+
+  // RULE SET
+  function automatic logic [111:0] key_of(logic [47:0] dmac, logic [2:0] pcp, logic [11:0] vid,
+                                          logic [15:0] ethertype, logic [7:0] proto, logic [5:0] dscp,
+                                          logic [15:0] l4_port, logic [2:0] port);
+    key_t key;
+    key.dmac = dmac;
+    key.pcp = pcp;
+    key.vid = vid;
+    key.ethertype = ethertype;
+    key.ip_proto = proto;
+    key.dscp = dscp;
+    key.l4_port = l4_port;
+    key.port = port;
+    return key;
+  endfunction
+
+  function automatic action_t action_of(int queue, bit drop, bit override, int prio, logic [15:0] flow_tag);
+    action_t action;
+    action = '0;
+    action.queue = 3'(queue);
+    action.drop = drop;
+    action.prio_override = override;
+    action.prio = 3'(prio);
+    action.flow_tag = flow_tag;
+    return action;
+  endfunction
+
+  // Rule set shared by the runs: spread over the units, with overlaps between units so
+  // that the lowest number is what decides.
+  function automatic void rule_content(int k, output logic [111:0] key, output logic [111:0] mask,
+                                       output action_t action);
+    /*verilator no_inline_task*/
+    if (k < 24) begin
+      key = key_of(host(k), 0, 0, 0, 0, 0, 0, 0);
+      mask = key_of(ALL48, 0, 0, 0, 0, 0, 0, 0);
+      action = action_of(k % 8, k == 5 || k == 13 || k == 21, (k % 3) == 0, (k / 3) % 8, 16'h1000 + 16'(k));
+      action.reserved = 8'(k);
+    end else if (k < 32) begin
+      key = key_of(0, 0, 0, 0, 17, 0, 16'(5000 + k - 24), 0);
+      mask = key_of(0, 0, 0, 0, 8'hFF, 0, 16'hFFFF, 0);
+      action = action_of((k - 24) % 8, 0, 0, 0, 16'h5000 + 16'(k - 24));
+    end else begin
+      case (k)
+        32: begin
+          key = key_of(0, 0, 0, 0, 0, 46, 0, 0);
+          mask = key_of(0, 0, 0, 0, 0, 6'h3F, 0, 0);
+          action = action_of(7, 0, 1, 7, 16'hEF00);
+        end
+        33: begin
+          key = key_of(0, 0, 100, 0, 0, 0, 0, 0);
+          mask = key_of(0, 0, 12'hFFF, 0, 0, 0, 0, 0);
+          action = action_of(5, 0, 0, 0, 16'h0100);
+        end
+        34: begin
+          key = key_of(0, 0, 0, 16'h88F7, 0, 0, 0, 3);
+          mask = key_of(0, 0, 0, 16'hFFFF, 0, 0, 0, 3'h7);
+          action = action_of(4, 0, 1, 5, 16'h88F7);
+        end
+        35: begin
+          key = key_of(BROADCAST, 0, 0, 0, 0, 0, 0, 0);
+          mask = key_of(ALL48, 0, 0, 0, 0, 0, 0, 0);
+          action = action_of(1, 0, 0, 0, 16'hBBBB);
+        end
+        36: begin
+          key = key_of(group(0), 0, 0, 0, 0, 0, 0, 0);
+          mask = key_of(ALL48 & ~48'h7, 0, 0, 0, 0, 0, 0, 0);
+          action = action_of(3, 0, 0, 0, 16'h3300);
+        end
+        37: begin
+          key = key_of(0, 0, 0, 16'h86DD, 6, 0, 0, 0);
+          mask = key_of(0, 0, 0, 16'hFFFF, 8'hFF, 0, 0, 0);
+          action = action_of(2, 0, 0, 0, 16'h6060);
+        end
+        38: begin
+          key = key_of(0, 0, 0, 16'h0806, 0, 0, 0, 2);
+          mask = key_of(0, 0, 0, 16'hFFFF, 0, 0, 0, 3'h7);
+          action = action_of(0, 1, 0, 0, 16'h0806);
+        end
+        39: begin
+          key = key_of(0, 7, 0, 0, 0, 0, 0, 0);
+          mask = key_of(0, 3'h7, 0, 0, 0, 0, 0, 0);
+          action = action_of(6, 0, 1, 2, 16'h0707);
+        end
+        40: begin
+          key = key_of(0, 0, 0, 0, 6, 0, 80, 0);
+          mask = key_of(0, 0, 0, 0, 8'hFF, 0, 16'hFFFF, 0);
+          action = action_of(0, 0, 1, 1, 16'h0080);
+        end
+        41: begin
+          key = key_of(0, 0, 0, 16'h0800, 1, 0, 0, 0);
+          mask = key_of(0, 0, 0, 16'hFFFF, 8'hFF, 0, 0, 0);
+          action = action_of(2, 0, 0, 0, 16'h0001);
+        end
+        42: begin
+          key = key_of(0, 0, 0, 0, 0, 10, 0, 0);
+          mask = key_of(0, 0, 0, 0, 0, 6'h3F, 0, 0);
+          action = action_of(4, 0, 1, 3, 16'h000A);
+        end
+        43: begin
+          key = key_of(0, 0, 200, 0, 0, 0, 0, 4);
+          mask = key_of(0, 0, 12'hFFF, 0, 0, 0, 0, 3'h7);
+          action = action_of(6, 0, 0, 0, 16'h0200);
+        end
+        44: begin
+          key = key_of(host(30), 0, 0, 0, 0, 0, 0, 0);
+          mask = key_of(ALL48 & ~48'h1, 0, 0, 0, 0, 0, 0, 0);
+          action = action_of(7, 0, 0, 0, 16'h3030);
+        end
+        45: begin
+          key = key_of(0, 0, 0, 16'h88B5, 0, 0, 0, 0);
+          mask = key_of(0, 0, 0, 16'hFFFF, 0, 0, 0, 3'h7);
+          action = action_of(3, 0, 0, 0, 16'h88B5);
+        end
+        46: begin
+          key = key_of(0, 0, 0, 16'h86DD, 58, 0, 0, 0);
+          mask = key_of(0, 0, 0, 16'hFFFF, 8'hFF, 0, 0, 0);
+          action = action_of(2, 1, 0, 0, 16'h003A);
+        end
+        default: begin
+          key = key_of(host(35), 0, 0, 0, 0, 0, 0, 0);
+          mask = key_of(ALL48, 0, 0, 0, 0, 0, 0, 0);
+          action = action_of(5, 0, 0, 0, 16'hFFFF);
+        end
+      endcase
+    end
+  endfunction
+
+endpackage
+
 module rxc_tb;
 
   import rxc_model_pkg::*;
   import rxc_frames_pkg::*;
+  import rxc_tb_pkg::*;
 
   // CLOCK PLAN
   // First rising edges are offset so that the receive clocks and the time reference
@@ -138,14 +314,6 @@ module rxc_tb;
   longint       core_cycles = 0;
   realtime      watchdog_ns = 300000.0;
 
-  // RESULT
-  function automatic void fail(string reason);
-    /*verilator no_inline_task*/
-    $display("BENCH FAIL %s (at %0.1f ns)", reason, $realtime);
-    $error("%s", reason);
-    $finish;
-  endfunction
-
   // OUTPUTS SAMPLED AHEAD OF EACH CORE EDGE
   // The bench reads these copies, taken 10 ps before the rising edge, so that what it
   // sees never depends on the order in which processes wake at the edge.
@@ -248,7 +416,6 @@ module rxc_tb;
   int       invalid_timestamps = 0;
 
   function automatic longint ptp_edges(realtime from_time, realtime to_time);
-    /*verilator no_inline_task*/
     longint first;
     longint last;
     first = longint'($floor((from_time - PTP_OFFSET) / PTP_PERIOD)) + 1;
@@ -643,6 +810,8 @@ module rxc_tb;
   logic [2:0]   sink_tdest = '0;
   bit           sink_waiting = 0;
   logic [276:0] sink_held = '0;
+  bit           sink_idle_known = 0;
+  logic [144:0] sink_idle_payload = '0;
   int           core_reset_cycles = 0;
   int           core_quiet_cycles = 0;
   int           frames_out = 0;
@@ -718,6 +887,7 @@ module rxc_tb;
       sink_frame_open = 0;
       sink_bytes.delete();
       sink_waiting = 0;
+      sink_idle_known = 0;
     end
     if (!s_core_rst_n) begin
       core_reset_cycles++;
@@ -731,6 +901,11 @@ module rxc_tb;
         if ({s_tdata, s_tkeep, s_tlast, s_tuser, s_tdest} != sink_held)
           fail("m_axis payload changed while m_axis_tready was low");
       end
+      // The egress changes its data only with a new beat, so an idle stream holds the last one.
+      if (!s_tvalid && sink_idle_known && {s_tdata, s_tkeep, s_tlast} != sink_idle_payload)
+        fail("m_axis_tdata, m_axis_tkeep or m_axis_tlast changed with m_axis_tvalid low");
+      sink_idle_payload = {s_tdata, s_tkeep, s_tlast};
+      sink_idle_known = 1;
       if (s_tvalid && s_tready)
         take_beat();
       sink_waiting = s_tvalid && !s_tready;
@@ -853,34 +1028,6 @@ module rxc_tb;
       ahb_answers++;
     end
   end
-
-  function automatic bit core_mapped(int address);
-    /*verilator no_inline_task*/
-    if (address <= REG_DEFAULT_PRIO)
-      return 1;
-    if (address >= REG_MCAST_HASH_LO && address <= REG_RULE_CMD)
-      return 1;
-    if (address >= REG_RULE_DATA && address < REG_RULE_DATA + 32)
-      return 1;
-    if (address >= REG_QUEUE_ALLOT && address < REG_QUEUE_ALLOT + 64)
-      return 1;
-    if (address >= REG_PAUSE_LEVEL && address < REG_PAUSE_LEVEL + 20)
-      return 1;
-    if (address >= REG_MON_CTRL && address <= REG_WALK_COUNT)
-      return 1;
-    if (address >= REG_PORT_COUNTERS && address < REG_ENQUEUED + 32)
-      return 1;
-    return 0;
-  endfunction
-
-  function automatic void check_waits(int address, int waits);
-    /*verilator no_inline_task*/
-    address = address & 'hFFF;
-    if (address < 'h800 && core_mapped(address) && waits != 2)
-      fail($sformatf("core register 0x%03h answered after %0d wait states", address, waits));
-    if ((address == REG_TIME_SNAP_CTRL || address == REG_TIME_SNAP_VALUE) && waits != 0)
-      fail($sformatf("host register 0x%03h answered after %0d wait states", address, waits));
-  endfunction
 
   task automatic reg_write(int address, logic [31:0] value);
     logic [31:0] unused;
@@ -1006,134 +1153,8 @@ module rxc_tb;
     $display("match units: %0d", units);
   endtask
 
-  function automatic logic [111:0] key_of(logic [47:0] dmac, logic [2:0] pcp, logic [11:0] vid,
-                                          logic [15:0] ethertype, logic [7:0] proto, logic [5:0] dscp,
-                                          logic [15:0] l4_port, logic [2:0] port);
-    key_t key;
-    key.dmac = dmac;
-    key.pcp = pcp;
-    key.vid = vid;
-    key.ethertype = ethertype;
-    key.ip_proto = proto;
-    key.dscp = dscp;
-    key.l4_port = l4_port;
-    key.port = port;
-    return key;
-  endfunction
-
-  function automatic action_t action_of(int queue, bit drop, bit override, int prio, logic [15:0] flow_tag);
-    action_t action;
-    action = '0;
-    action.queue = 3'(queue);
-    action.drop = drop;
-    action.prio_override = override;
-    action.prio = 3'(prio);
-    action.flow_tag = flow_tag;
-    return action;
-  endfunction
-
   function automatic int rule_number(int k);
     return (k % units) * 64 + (k / units) * 5 + 1;
-  endfunction
-
-  // Rule set shared by the runs: spread over the units, with overlaps between units so
-  // that the lowest number is what decides.
-  function automatic void rule_content(int k, output logic [111:0] key, output logic [111:0] mask,
-                                       output action_t action);
-    /*verilator no_inline_task*/
-    if (k < 24) begin
-      key = key_of(host(k), 0, 0, 0, 0, 0, 0, 0);
-      mask = key_of(ALL48, 0, 0, 0, 0, 0, 0, 0);
-      action = action_of(k % 8, k == 5 || k == 13 || k == 21, (k % 3) == 0, (k / 3) % 8, 16'h1000 + 16'(k));
-      action.reserved = 8'(k);
-    end else if (k < 32) begin
-      key = key_of(0, 0, 0, 0, 17, 0, 16'(5000 + k - 24), 0);
-      mask = key_of(0, 0, 0, 0, 8'hFF, 0, 16'hFFFF, 0);
-      action = action_of((k - 24) % 8, 0, 0, 0, 16'h5000 + 16'(k - 24));
-    end else begin
-      case (k)
-        32: begin
-          key = key_of(0, 0, 0, 0, 0, 46, 0, 0);
-          mask = key_of(0, 0, 0, 0, 0, 6'h3F, 0, 0);
-          action = action_of(7, 0, 1, 7, 16'hEF00);
-        end
-        33: begin
-          key = key_of(0, 0, 100, 0, 0, 0, 0, 0);
-          mask = key_of(0, 0, 12'hFFF, 0, 0, 0, 0, 0);
-          action = action_of(5, 0, 0, 0, 16'h0100);
-        end
-        34: begin
-          key = key_of(0, 0, 0, 16'h88F7, 0, 0, 0, 3);
-          mask = key_of(0, 0, 0, 16'hFFFF, 0, 0, 0, 3'h7);
-          action = action_of(4, 0, 1, 5, 16'h88F7);
-        end
-        35: begin
-          key = key_of(BROADCAST, 0, 0, 0, 0, 0, 0, 0);
-          mask = key_of(ALL48, 0, 0, 0, 0, 0, 0, 0);
-          action = action_of(1, 0, 0, 0, 16'hBBBB);
-        end
-        36: begin
-          key = key_of(group(0), 0, 0, 0, 0, 0, 0, 0);
-          mask = key_of(ALL48 & ~48'h7, 0, 0, 0, 0, 0, 0, 0);
-          action = action_of(3, 0, 0, 0, 16'h3300);
-        end
-        37: begin
-          key = key_of(0, 0, 0, 16'h86DD, 6, 0, 0, 0);
-          mask = key_of(0, 0, 0, 16'hFFFF, 8'hFF, 0, 0, 0);
-          action = action_of(2, 0, 0, 0, 16'h6060);
-        end
-        38: begin
-          key = key_of(0, 0, 0, 16'h0806, 0, 0, 0, 2);
-          mask = key_of(0, 0, 0, 16'hFFFF, 0, 0, 0, 3'h7);
-          action = action_of(0, 1, 0, 0, 16'h0806);
-        end
-        39: begin
-          key = key_of(0, 7, 0, 0, 0, 0, 0, 0);
-          mask = key_of(0, 3'h7, 0, 0, 0, 0, 0, 0);
-          action = action_of(6, 0, 1, 2, 16'h0707);
-        end
-        40: begin
-          key = key_of(0, 0, 0, 0, 6, 0, 80, 0);
-          mask = key_of(0, 0, 0, 0, 8'hFF, 0, 16'hFFFF, 0);
-          action = action_of(0, 0, 1, 1, 16'h0080);
-        end
-        41: begin
-          key = key_of(0, 0, 0, 16'h0800, 1, 0, 0, 0);
-          mask = key_of(0, 0, 0, 16'hFFFF, 8'hFF, 0, 0, 0);
-          action = action_of(2, 0, 0, 0, 16'h0001);
-        end
-        42: begin
-          key = key_of(0, 0, 0, 0, 0, 10, 0, 0);
-          mask = key_of(0, 0, 0, 0, 0, 6'h3F, 0, 0);
-          action = action_of(4, 0, 1, 3, 16'h000A);
-        end
-        43: begin
-          key = key_of(0, 0, 200, 0, 0, 0, 0, 4);
-          mask = key_of(0, 0, 12'hFFF, 0, 0, 0, 0, 3'h7);
-          action = action_of(6, 0, 0, 0, 16'h0200);
-        end
-        44: begin
-          key = key_of(host(30), 0, 0, 0, 0, 0, 0, 0);
-          mask = key_of(ALL48 & ~48'h1, 0, 0, 0, 0, 0, 0, 0);
-          action = action_of(7, 0, 0, 0, 16'h3030);
-        end
-        45: begin
-          key = key_of(0, 0, 0, 16'h88B5, 0, 0, 0, 0);
-          mask = key_of(0, 0, 0, 16'hFFFF, 0, 0, 0, 3'h7);
-          action = action_of(3, 0, 0, 0, 16'h88B5);
-        end
-        46: begin
-          key = key_of(0, 0, 0, 16'h86DD, 58, 0, 0, 0);
-          mask = key_of(0, 0, 0, 16'hFFFF, 8'hFF, 0, 0, 0);
-          action = action_of(2, 1, 0, 0, 16'h003A);
-        end
-        default: begin
-          key = key_of(host(35), 0, 0, 0, 0, 0, 0, 0);
-          mask = key_of(ALL48, 0, 0, 0, 0, 0, 0, 0);
-          action = action_of(5, 0, 0, 0, 16'hFFFF);
-        end
-      endcase
-    end
   endfunction
 
   task automatic load_rules(int count);
@@ -1683,9 +1704,12 @@ module rxc_tb;
   task automatic test_errors();
     frame_spec_t s;
     rxc_frame    f;
-    longint      frames0;
-    longint      overruns0;
-    int          started0;
+    longint      frames;
+    longint      overruns;
+    int          started;
+    longint      walks;
+    realtime     cleared;
+    real         cycles;
 
     standard_setup(16);
     sink_mode = SINK_RANDOM;
@@ -1727,6 +1751,17 @@ module rxc_tb;
     send_spec(plain_spec(0, host(16), 2200));
     send_spec(plain_spec(0, host(17), 1522));
     send_spec(plain_spec(0, host(18), 1518));
+    // runts that end inside the IPv4 or the IPv6 header, two of them cut right after its
+    // first byte, where the FCS would be
+    for (int i = 0; i < 4; i++) begin
+      s = plain_spec(0, host(19 + i), (i % 2 == 0) ? 19 : 20);
+      if (i >= 2)
+        s.kind = KIND_IPV6;
+      f = build(s);
+      if (i % 2 == 0)
+        f.data = new[15](f.data);
+      send(f);
+    end
     for (int i = 0; i < 15; i++) begin
       f = build(plain_spec(0, host(i), 64 + i));
       f.preamble = (i < 12) ? 1 + i % 6 : 7 * (i - 12);
@@ -1766,7 +1801,20 @@ module rxc_tb;
         send(f);
       end
     end
+    send_spec(plain_spec(3, host(25), 1600));
+    send_spec(plain_spec(4, host(26), 2100));
     wait_quiet();
+
+    // A 1G port holds four frames, so a burst of four runts at the smallest gap must all
+    // get in.  The single runt after each burst starts the next one at another tag.
+    for (int round = 0; round < 4; round++) begin
+      for (int p = 1; p <= 4; p++)
+        repeat (4) send(tight_runt(p));
+      wait_quiet();
+      for (int p = 1; p <= 4; p++)
+        send(tight_runt(p));
+      wait_quiet();
+    end
 
     // DR-3: 1-byte runts back to back on the uplink, one every two words
     overrun_window[0] = 1;
@@ -1784,24 +1832,67 @@ module rxc_tb;
       feed(4, PROFILE_PLAIN, $realtime + 2500.0, 0);
     join
     #1000;
+
+    // the same on port 1, while uplink runts keep the walks full
+    overrun_window[1] = 1;
+    for (int i = 0; i < 100; i++) begin
+      f = build(plain_spec(0, host(0), 1));
+      f.lane = 0;
+      f.gap = 6;
+      send(f);
+    end
+    repeat (50) send(tight_runt(1));
+    wait_port_idle(0);
+    wait_port_idle(1);
+    #1000;
+
+    // with keys always waiting, a walk starts every 72 cycles
+    for (int i = 0; i < 1200; i++) begin
+      f = build(plain_spec(0, host(0), 1));
+      f.lane = 0;
+      f.gap = 6;
+      send(f);
+    end
+    #1500;
+    reg_write(REG_MON_CTRL, 32'h1);
+    cleared = $realtime;
+    #12000;
+    read_counter(REG_WALK_COUNT, walks);
+    cycles = ($realtime - cleared) / (2 * core_half);
+    $display("%0d walks in %0.0f cycles of waiting keys", walks, cycles);
+    if (walks < cycles / 72 - 1 || walks > cycles / 72 + 1)
+      fail($sformatf("WALK_COUNT %0d over %0.0f cycles of waiting keys, expected one walk every 72", walks, cycles));
+    wait_port_idle(0);
+    #1000;
     overrun_window[0] = 0;
+    overrun_window[1] = 0;
 
     // normal traffic afterwards, every frame required
     feed_all(PROFILE_PLAIN, 3000.0, 10);
     drain(20000.0);
 
-    read_counter(port_counter(0, CNT_RX_FRAMES), frames0);
-    read_counter(port_counter(0, CNT_OVERRUNS), overruns0);
-    started0 = 0;
-    foreach (model.frames[i])
-      if (model.frames[i].port == 0)
-        started0++;
-    $display("uplink: %0d frames started, %0d completed, %0d overruns", started0, frames0, overruns0);
-    if (overruns0 == 0)
-      fail("runts at the smallest gap caused no overrun");
-    if (frames0 + overruns0 != started0)
-      fail($sformatf("uplink RX_FRAMES %0d plus OVERRUNS %0d, but %0d frames started", frames0, overruns0, started0));
+    for (int p = 0; p <= 1; p++) begin
+      read_counter(port_counter(p, CNT_RX_FRAMES), frames);
+      read_counter(port_counter(p, CNT_OVERRUNS), overruns);
+      started = 0;
+      foreach (model.frames[i])
+        if (model.frames[i].port == p)
+          started++;
+      $display("port %0d: %0d frames started, %0d completed, %0d overruns", p, started, frames, overruns);
+      if (overruns == 0)
+        fail($sformatf("runts at the smallest gap caused no overrun on port %0d", p));
+      if (frames + overruns != started)
+        fail($sformatf("port %0d RX_FRAMES %0d plus OVERRUNS %0d, but %0d frames started", p, frames, overruns, started));
+    end
   endtask
+
+  function automatic rxc_frame tight_runt(int port);
+    rxc_frame f;
+    f = build(plain_spec(port, host(0), 1));
+    f.preamble = 1;
+    f.gap = 1;
+    return f;
+  endfunction
 
   // BUFFER LIMITS AND PAUSE
   int       xoff [5] = '{159, 136, 112, 63, 16};
@@ -1947,6 +2038,14 @@ module rxc_tb;
     if (out_queues.size() != 3 || out_queues[0] != 1 || out_queues[1] != 7 || out_queues[2] != 1)
       fail($sformatf("after a stalled last beat the egress sent queues %p, expected 1, 7, 1", out_queues));
     model.exact = 0;
+    check_counters();
+
+    // the drop counters that only this run moves must clear at a core reset as well
+    core_reset_begin();
+    core_reset_end();
+    #1000;
+    wait_ready(5'h1F, 3000.0);
+    check_counters();
   endtask
 
   // HOST INTERFACE
@@ -2694,10 +2793,72 @@ module rxc_tb;
         hresetn = 0;
         hresetn_hold(16 * core_half);
         first_read_after_hresetn();
+        // The pulse clears the request toggle that the last snapshot left high.  The timer
+        // side answers that change after the release, and the answer must not be taken.
+        for (int i = 0; i < 8; i++) begin
+          reg_expect(REG_TIME_SNAP_VALUE, 0, '1, "TIME_SNAP_VALUE after a short hresetn");
+          reg_expect(REG_TIME_SNAP_CTRL, 0, 32'h7, "TIME_SNAP_CTRL after a short hresetn");
+        end
         #100;
         snap_good();
       end
     join
+    scan_capture();
+  endtask
+
+  // SCAN MODE
+  // scan_mode is static in use.  It is raised here once, with the lines idle and the bus
+  // quiet, to see that every root then takes scan_clk and that every reset is held off.
+  // It rises and falls while ptp_clk is low, so that the timer root gets no extra edge.
+  task automatic scan_pulse();
+    #5;
+    scan_clk = 1;
+    #5;
+    scan_clk = 0;
+  endtask
+
+  task automatic scan_capture();
+    realtime     entered;
+    realtime     left;
+    realtime     at;
+    int          status;
+    logic [31:0] control;
+    logic [31:0] value;
+    longint      difference;
+
+    wait_quiet();
+    @(negedge ptp_clk);
+    #0.5;
+    scan_mode = 1;
+    entered = $realtime;
+    core_rst_n = 0;
+    rx10_rst_n = 0;
+    rxq_rst_n = 0;
+    hresetn = 0;
+    ptp_rst_n = 0;
+    repeat (4) scan_pulse();
+    core_rst_n = 1;
+    rx10_rst_n = 1;
+    rxq_rst_n = 1;
+    hresetn = 1;
+    ptp_rst_n = 1;
+    repeat (4) scan_pulse();
+    #200;
+    @(negedge ptp_clk);
+    #0.5;
+    scan_mode = 0;
+    left = $realtime;
+
+    // no domain was reset: the links stand, and the timer counted the eight pulses alone
+    reg_expect(REG_STATUS, 32'h0000_01F1, 32'h0000_01F1, "STATUS after scan mode");
+    snap_request(0, status, at);
+    if (status != AHB_OKAY)
+      fail("snapshot request after scan mode refused");
+    snap_wait(control);
+    reg_read(REG_TIME_SNAP_VALUE, value);
+    difference = longint'(value) - (ptp_count_at(at, 0) - ptp_edges(entered, left) + 8);
+    if (control[2:0] != 3'b010 || difference < -6 || difference > 8)
+      fail($sformatf("TIME_SNAP_CTRL 0x%0h and TIME_SNAP_VALUE %0d ticks off after scan mode", control[2:0], difference));
   endtask
 
   // TIMER RESET (DR-6, DR-7, R2-5)

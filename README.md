@@ -1,0 +1,73 @@
+# Collage-RXC
+
+Collage-RXC is the Ethernet receive classifier and frame buffer manager of an
+automotive zonal controller. It takes frames from one 10 Gb/s uplink and four
+1000BASE-T1 ports, timestamps and grades each frame, classifies it against
+384 rules in six match units, stores it in a 16 KiB cell buffer and hands it
+to the DMA on a 128-bit AXI4-Stream. Rules, thresholds and counters sit
+behind AHB-Lite. The block is built flat in ASAP7 at 1.125 GHz: about 84,000
+cells and 12 SRAMs, five functional clocks, modes `func` and `shift`.
+
+![Routed layout](doc/layout.png)
+
+**Status: not signed off.** The design is routed and streamed to GDS; the
+open items are listed in `signoff/pending` and below.
+
+## Targets
+
+SS is 0.63 V and 100 C, with 5% OCV and 3% setup uncertainty. Figures name
+the run that made them (see `runs/`).
+
+| target | limit | measured | run |
+|---|---|---|---|
+| throughput, minimum frames on all five ports | 20.8 Mpps offered and classified | 20.833 / 20.833 | bench `test=workload` |
+| key backlog | at most 5 | 5 | bench `test=workload` |
+| decision latency | at most 76 cycles | 70 | bench `test=workload` |
+| setup at SS | met in both modes | TBD | run 03 |
+| hold at SS, TT, FF | met in both modes | TBD | run 03 |
+| hold buffers | at most 10% of cell area | 3.3% | run 02 |
+| skew per clock | at most 80 ps | core_clk 51.7 ps (SS) | run 02 |
+| core_clk insertion | at most 350 ps | 333 ps (SS) | run 02 |
+| SLVT share | at most 28% of cells | 3.8% | run 02 |
+| static IR drop | at most 3% per rail | TBD | run 03 |
+| scan chains | 24, within 10% | 24, 905 to 906 flops | run 01 |
+
+## Test command
+
+```
+bash .ci/run
+```
+
+It runs `make ci`: synthesis through global placement and scan stitching
+(which fails on an unconstrained endpoint, an SDC line that matches nothing,
+an illegal macro or an unconnected supply), the equivalence proof of the
+placed netlist against the RTL, the floorplan and scan check, `signoff run
+--early` on the placed DEF, the project's own checks and their bad cases,
+the four-state check, and `signoff run --only lock,design,bench,mutants`.
+`make signoff` builds every stage from a clean checkout to GDS and runs the
+whole sign-off.
+
+## Tools
+
+The sign-off command `signoff` is required; only SIGNOFF PASS signs the
+block off. Synthesis, place and route, simulation and equivalence use the
+tools named in [tools/README.rst](tools/README.rst), which also gives their
+versions. OpenROAD draws the pictures, KLayout merges the GDS, Verilator
+runs the testbench, and the ASAP7 platform of OpenROAD-flow-scripts is read
+from `$FLOW_HOME`.
+
+The block is flat, so there is no flat-timing script across a hierarchy.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `sim/` | simulation models of the three SRAM macros |
+| `model/`, `tb/` | reference model and top-level testbench |
+| `constraints/` | `func.sdc`, `shift.sdc` for sign-off, `flow.sdc` for the flow |
+| `flow/` | one Tcl script per stage, settings |
+| `scripts/` | own checks: floorplan, clocks, Vt share, hold buffers |
+| `signoff/` | sign-off configuration, locked limits, pending items |
+| `doc/` | plan, interface, review table |
+| `runs/` | run table and records |

@@ -38,3 +38,13 @@ and FF; area is standard-cell area without taps and fill.
      - 0
      - 15,507
      - `clock tree, routing and GDS <02-clock-tree-and-route.rst>`_
+   * - 03
+     - ``7117377``
+     - whole sign-off
+     - +34.7
+     - 0
+     - +5.6 (shift, FF)
+     - none
+     - 84 (M4.S.2)
+     - 15,507
+     - `first whole sign-off <03-first-signoff.rst>`_

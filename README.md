@@ -10,8 +10,12 @@ cells and 12 SRAMs, five functional clocks, modes `func` and `shift`.
 
 ![Routed layout](doc/layout.png)
 
-**Status: not signed off.** The design is routed and streamed to GDS; the
-open items are listed in `signoff/pending` and below.
+**Status: not signed off.** The whole sign-off of run 03 gave SIGNOFF FAIL
+with 26 checks passed. Three items stay open in `signoff/pending`: 84 DRC
+markers of one M4 spacing rule on two SRAM pin edges, the mutants (the
+workload run fails on the RTL as the mutation tool reads it, before any
+mutant is drawn), and the record file. Figures at the SRAM pins rest on
+typical-only SRAM views and are estimates. The RTL is not frozen yet.
 
 ## Targets
 
@@ -23,14 +27,14 @@ the run that made them (see `runs/`).
 | throughput, minimum frames on all five ports | 20.8 Mpps offered and classified | 20.833 / 20.833 | bench `test=workload` |
 | key backlog | at most 5 | 5 | bench `test=workload` |
 | decision latency | at most 76 cycles | 70 | bench `test=workload` |
-| setup at SS | met in both modes | TBD | run 03 |
-| hold at SS, TT, FF | met in both modes | TBD | run 03 |
-| hold buffers | at most 10% of cell area | 3.3% | run 02 |
-| skew per clock | at most 80 ps | core_clk 51.7 ps (SS) | run 02 |
-| core_clk insertion | at most 350 ps | 333 ps (SS) | run 02 |
-| SLVT share | at most 28% of cells | 3.8% | run 02 |
-| static IR drop | at most 3% per rail | TBD | run 03 |
-| scan chains | 24, within 10% | 24, 905 to 906 flops | run 01 |
+| setup at SS | met in both modes | +34.7 ps func, +777 ps shift | run 03 |
+| hold at SS, TT, FF | met in both modes | worst +5.6 ps (shift, FF) | run 03 |
+| hold buffers | at most 10% of cell area | 3.31% (SRAM pins 1.27, scan 1.31, cross-domain 0.54, other 0.19) | run 03 |
+| skew per clock | at most 80 ps | core_clk 51.7 ps with SRAMs, others 9 to 12 ps (SS) | run 03 |
+| core_clk insertion | at most 350 ps | 333 ps latest sink (SS) | run 03 |
+| SLVT share | at most 28% of cells | 3.8% | run 03 |
+| static IR drop | at most 3% per rail | 1.33% VDD, 0.78% VSS (estimate: SRAM power from the specification) | run 03 |
+| scan chains | 24, within 10% | 24 of 905 to 906 flops, shift simulation passes | run 03 |
 
 ## Test command
 

@@ -252,6 +252,7 @@ package rxc_model_pkg;
     int          queue;
     bit          optional;             // may be discarded before admission
     bit          overrun_may;
+    bit          full_may;             // may find no free cell, a full ring or a spent allotment
     abort_t      abort;
     realtime     reset_time;           // ingress reset met on the line
     bit          abort_certain;
@@ -286,6 +287,7 @@ package rxc_model_pkg;
       queue = 0;
       optional = 0;
       overrun_may = 0;
+      full_may = 0;
       abort = ABORT_NONE;
       reset_time = 0.0;
       abort_certain = 0;
@@ -541,6 +543,8 @@ package rxc_model_pkg;
         f.outcome = OUT_PREFILTER;
       else if (f.action.drop)
         f.outcome = OUT_RULE;
+      else if (f.full_may)
+        f.outcome = OUT_ENQUEUED;
       else if (ring_count[q] >= RING_SLOTS)
         f.outcome = OUT_RING_FULL;
       else if (queue_cells[q] + f.cells > allot[q])
@@ -550,7 +554,7 @@ package rxc_model_pkg;
       else
         f.outcome = OUT_ENQUEUED;
 
-      if (!exact && f.outcome == OUT_ENQUEUED) begin
+      if (!exact && !f.full_may && f.outcome == OUT_ENQUEUED) begin
         if (free_cells - f.cells < 64 || ring_count[q] >= RING_SLOTS - 8 ||
             queue_cells[q] + f.cells + 32 > allot[q] ||
             (f.prio < 4 && allot[q] - queue_cells[q] - 32 < thresh[q]))
@@ -709,6 +713,12 @@ package rxc_model_pkg;
           add(low, high, port_counter(f.port, CNT_ABORTS), 1, 0);
         if (f.overrun_may && !f.delivered)
           add(low, high, port_counter(f.port, CNT_OVERRUNS), 1, 0);
+        if (f.full_may && !f.delivered) begin
+          add(low, high, drop_counter(DROP_NOCELL), 1, 0);
+          add(low, high, drop_counter(DROP_RING_FULL), 1, 0);
+          add(low, high, drop_counter(DROP_ALLOT), 1, 0);
+          add(low, high, drop_counter(DROP_THRESHOLD), 1, 0);
+        end
         add(low, high, port_counter(f.port, CNT_RX_FRAMES), 1, certain);
         address = port_counter(f.port, CNT_RX_BYTES);
         if (certain)

@@ -9,6 +9,7 @@ package rxc_frames_pkg;
   localparam int PROFILE_MIN   = 0;
   localparam int PROFILE_MIXED = 1;
   localparam int PROFILE_PLAIN = 2;
+  localparam int PROFILE_LARGE = 3;
 
   typedef struct {
     int          port;
@@ -255,6 +256,8 @@ package rxc_frames_pkg;
         end
       end else if (profile == PROFILE_PLAIN) begin
         s.length = random.chance(70) ? 64 : random.range(65, 256);
+      end else if (profile == PROFILE_LARGE) begin
+        s.length = random.range(512, 1518);
       end
 
       // keep the key fields clear of the FCS bytes

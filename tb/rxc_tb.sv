@@ -549,6 +549,7 @@ module rxc_tb;
   bit       hold [5] = '{default: 0};
   bit       port_uncertain [5] = '{default: 1};
   bit       overrun_window [5] = '{default: 0};
+  bit       full_window = 0;
   int       mark_count [5] = '{default: 0};
   bit       uplink_busy = 0;
   bit       quad_busy [4] = '{default: 0};
@@ -560,6 +561,10 @@ module rxc_tb;
       f.optional = 1;
     if (overrun_window[f.port]) begin
       f.overrun_may = 1;
+      f.optional = 1;
+    end
+    if (full_window) begin
+      f.full_may = 1;
       f.optional = 1;
     end
     model.predict(f);
@@ -2046,6 +2051,17 @@ module rxc_tb;
     #1000;
     wait_ready(5'h1F, 3000.0);
     check_counters();
+
+    // Every port at line rate into a buffer that the sink drains slowly.  Large frames fill
+    // the cells before any ring fills.  A frame may then find no free cell, but every frame
+    // that leaves must be whole.
+    standard_setup(24);
+    sink_mode = SINK_RANDOM;
+    sink_percent = 5;
+    full_window = 1;
+    feed_all(PROFILE_LARGE, 20000.0, 0);
+    wait_lines_idle();
+    full_window = 0;
   endtask
 
   // HOST INTERFACE

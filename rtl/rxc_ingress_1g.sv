@@ -294,7 +294,12 @@ module rxc_ingress_1g
       word_fill <= 4'd1;
       word_first <= 1'b0;
     end else if (byte_event) begin
-      word_bytes[8*word_fill[2:0] +: 8] <= byte_data;
+      // One constant slice for each lane: the mutation flow's reader takes a
+      // variable slice here as a negative offset and stores zeros.
+      for (int lane = 0; lane < 8; lane++) begin
+        if (word_fill[2:0] == 3'(lane))
+          word_bytes[8*lane +: 8] <= byte_data;
+      end
       word_fill <= word_fill + 4'd1;
     end
   end

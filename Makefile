@@ -267,9 +267,9 @@ signoff: final
 	signoff run signoff/$(DESIGN).toml
 
 # RTL and testbench checks of sign-off: design description, every bench run,
-# and the mutants.
+# coverage and the mutants.
 bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(BUILD)/signoff_bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
 
 # The flow through placement fails on an unconstrained endpoint, an SDC line
 # that matches nothing, an illegal macro or an unconnected supply.

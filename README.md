@@ -47,7 +47,7 @@ It runs `make ci`: synthesis through global placement and scan stitching
 an illegal macro or an unconnected supply), the equivalence proof of the
 placed netlist against the RTL, the floorplan and scan check, `signoff run
 --early` on the placed DEF, the project's own checks and their bad cases,
-the four-state check, and `signoff run --only lock,design,bench,mutants`.
+the four-state check, and `signoff run --only lock,design,bench,coverage,mutants`.
 `make signoff` builds every stage from a clean checkout to GDS and runs the
 whole sign-off.
 

@@ -122,6 +122,9 @@ the crossings' storage, the 56 counters and the channel copies of the walk
 control at a fraction of their size.  The planned size is therefore about
 84,000 cells.  The sign-off ceiling is 100,000.
 
+The RTL was frozen at commit ``0180ed1``.  Later RTL changes name the
+report, review finding or failing test that asked for them.
+
 Clocks and resets
 -----------------
 

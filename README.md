@@ -15,7 +15,12 @@ with 26 checks passed. Three items stay open in `signoff/pending`: 84 DRC
 markers of one M4 spacing rule on two SRAM pin edges, the mutants (the
 workload run fails on the RTL as the mutation tool reads it, before any
 mutant is drawn), and the record file. Figures at the SRAM pins rest on
-typical-only SRAM views and are estimates. The RTL is not frozen yet.
+typical-only SRAM views and are estimates.
+
+**RTL freeze:** commit `0180ed1`. From there on an RTL change needs a reason
+from a sign-off report, a review or a failing test, named in its commit. The
+outline at freeze is a core of 291.60 x 194.40 um (56,687 um2) in a die of
+295.92 x 198.72 um (58,805 um2).
 
 ## Targets
 

@@ -21,9 +21,8 @@ tech.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = tech.load_layout_options
 options.lefdef_config.lef_files = lefs
 
-# The kit's LEFs name a foreign layout for every cell, which would leave the
-# SRAMs empty. Their LEF pins are drawn instead, so that the routed wires end
-# on metal; the standard cells are replaced below.
+# The kit's LEFs name a foreign layout for every cell. LEF geometry is taken
+# instead, and the standard cells are replaced below.
 options.lefdef_config.macro_resolution_mode = 1
 options.lefdef_config.produce_placement_blockages = False
 options.lefdef_config.produce_regions = False
@@ -36,8 +35,7 @@ if not layout.has_cell(top):
 
 # CELLS
 # Each standard cell is emptied of what the LEF gave it and takes the kit's
-# layout under the same name. The SRAMs have no layout in the kit, so they
-# keep their LEF pins and stay black boxes.
+# layout under the same name.
 kit_names = set()
 for path in cell_layouts:
     library = pya.Layout()
@@ -48,6 +46,16 @@ for cell in layout.each_cell():
         cell.clear()
 for path in cell_layouts:
     layout.read(path)
+
+# SRAMS
+# The kit has no layout for the SRAMs, so they are streamed as empty cells.
+# Sign-off then draws their LEF pins itself and sets aside faults within an
+# abstract. Drawn here, the pins of the 256x128 and 256x32 read as our own
+# metal and fail M4.S.2, since their edge pins lie 24 nm from the end of the
+# supply stripe on the same track.
+for name in macros:
+    if layout.has_cell(name):
+        layout.cell(name).clear()
 
 # TOP ONLY
 # The kit's files hold every cell of the library; only those placed are kept.

@@ -126,10 +126,19 @@ What failed
 -----------
 
 - **drc, M4.S.2.**  All 84 markers lie on the pin edges of two buffer banks,
-  84 at x = 177.9 um (bank 2, mirrored, pins east) and a few at 144.6 um
-  (bank 1, pins west), every 1.15 um up the edge.  The other banks, with the
-  same orientations, show none.  The cause is under study; the router's own
-  check, which reads the technology LEF, found nothing there.
+  at x = 177.9 um (bank 2, mirrored, pins east) and 144.6 um (bank 1, pins
+  west), every 1.152 um up the edge.  Each is an edge pin of the SRAM's own
+  abstract that shares its track with a supply stripe ending 24 nm away, for
+  example stripe (161.288, 7.920) to (177.912, 8.016) against pin
+  ``rd_out[20]`` at (177.936, 7.968) to (177.960, 7.992).  Our wire on that
+  pin starts at the pin's inner edge and adds no edge of its own.  The GDS
+  drew the SRAMs' LEF pins into their cells, so sign-off judged them as our
+  metal.  The other banks have the same pins; the deck samples 120 of the
+  600 windows and none of those covered their pin edges.  The GDS now
+  streams the SRAM cells empty (commit after this record), so they are black
+  boxes whose pins sign-off draws itself.  A drc-only run of the same layout
+  on the same windows then gave no M4.S.2 marker and no new rule.  LVS and a
+  whole run on that GDS have not been run yet.
 - **mutants.**  Sign-off runs the mutants on the RTL as Yosys reads it, and
   there the workload run already fails with no mutant on: a frame of port 3
   is seen out of order at 6,374 ns.  The same RTL passes in Verilator, in

@@ -12,9 +12,10 @@ cells and 12 SRAMs, five functional clocks, modes `func` and `shift`.
 
 **Status: not signed off.** The whole sign-off of run 03 gave SIGNOFF FAIL
 with 26 checks passed. Three items stay open in `signoff/pending`: 84 DRC
-markers of one M4 spacing rule on two SRAM pin edges, the mutants (the
-workload run fails on the RTL as the mutation tool reads it, before any
-mutant is drawn), and the record file. Figures at the SRAM pins rest on
+markers of one M4 spacing rule inside two SRAM abstracts (the GDS now
+streams the SRAMs as black boxes, which cleared them in a DRC-only run; a
+whole run has to confirm it), the mutants (24 of 30 caught, the bar is 26),
+and the record file. Figures at the SRAM pins rest on
 typical-only SRAM views and are estimates.
 
 **RTL freeze:** commit `0180ed1`. From there on an RTL change needs a reason

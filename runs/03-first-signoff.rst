@@ -135,7 +135,7 @@ What failed
   drew the SRAMs' LEF pins into their cells, so sign-off judged them as our
   metal.  The other banks have the same pins; the deck samples 120 of the
   600 windows and none of those covered their pin edges.  The GDS now
-  streams the SRAM cells empty (commit after this record), so they are black
+  streams the SRAM cells empty (commit ``ddd8496``), so they are black
   boxes whose pins sign-off draws itself.  A drc-only run of the same layout
   on the same windows then gave no M4.S.2 marker and no new rule.  LVS and a
   whole run on that GDS have not been run yet.

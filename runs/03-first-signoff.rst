@@ -139,11 +139,12 @@ What failed
   boxes whose pins sign-off draws itself.  A drc-only run of the same layout
   on the same windows then gave no M4.S.2 marker and no new rule.  LVS and a
   whole run on that GDS have not been run yet.
-- **mutants.**  Sign-off runs the mutants on the RTL as Yosys reads it, and
-  there the workload run already fails with no mutant on: a frame of port 3
-  is seen out of order at 6,374 ns.  The same RTL passes in Verilator, in
-  Poppy and as a gate-level netlist, so the difference lies in how the RTL
-  is read without delays.  It is under study.
+- **mutants.**  Sign-off runs the mutants on the RTL as its mutation flow
+  reads it, and there the workload run already failed with no mutant on.
+  The flow read the 1G packer's variable part-select as a negative offset
+  and stored zeros.  Commit ``0180ed1`` writes that byte through constant
+  lane slices, with the same function; the mutants then ran and caught 24
+  of 30 (bar 26) and 16 of 20 in control logic (bar 14).
 - **record.**  There was no ``runs/signoff.csv`` yet.  It is written by a
   whole run with ``--record``.
 

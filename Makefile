@@ -1,7 +1,7 @@
 DESIGN := rxc
 TOP := rxc_top
 BUILD ?= build/$(DESIGN)
-MATCH_UNITS ?= 6
+MATCH_UNITS ?= 8
 RTL_FILES ?= rtl/rxc_pkg.sv $(filter-out rtl/rxc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FLOW_SDC ?= constraints/flow.sdc
 FLOW_HOME ?= /opt/orfs/flow

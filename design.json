@@ -99,18 +99,18 @@
     "inc": [],
     "data": [],
     "plusargs": [
-      "+test=workload +units=6",
-      "+test=mixed +units=6",
-      "+test=mixed +seed=2 +units=6",
-      "+test=errors +units=6",
-      "+test=limits +units=6",
-      "+test=ahb +units=6",
-      "+test=reset_core +units=6",
-      "+test=reset_rx10 +units=6",
-      "+test=reset_rxq +units=6",
-      "+test=reset_hclk +units=6",
-      "+test=reset_ptp +units=6",
-      "+test=reset_short +units=6"
+      "+test=workload +units=8",
+      "+test=mixed +units=8",
+      "+test=mixed +seed=2 +units=8",
+      "+test=errors +units=8",
+      "+test=limits +units=8",
+      "+test=ahb +units=8",
+      "+test=reset_core +units=8",
+      "+test=reset_rx10 +units=8",
+      "+test=reset_rxq +units=8",
+      "+test=reset_hclk +units=8",
+      "+test=reset_ptp +units=8",
+      "+test=reset_short +units=8"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2,7 +2,7 @@
 module rxc_top
   import rxc_pkg::*;
 #(
-  parameter int MATCH_UNITS = 6
+  parameter int MATCH_UNITS = 8
 ) (
   // CORE
   input  logic                  core_clk,

@@ -113,14 +113,16 @@ Size
 ----
 
 The block was first estimated at about 50,000 cells.  The first synthesis
-gave 85,932 cells at 8 match units, and ``MATCH_UNITS`` was set to 6, the
-accepted count nearest the estimate, which gives about 84,000 cells and 12
-SRAMs (6 x 64x256, 5 x 256x128, 1 x 256x32).  The estimate left out the
-inverter that synthesis puts behind each of the 22,000 flops (ASAP7's scan
-flops have only an inverted output), and it counted the pending records,
-the crossings' storage, the 56 counters and the channel copies of the walk
-control at a fraction of their size.  The planned size is therefore about
-84,000 cells.  The sign-off ceiling is 100,000.
+gave 84,360 cells at 6 match units, 86,417 at 7 and 85,932 at 8.  The unit
+count moves the cell count by under 2%, which is within the noise of
+synthesis itself, so no accepted count brings the design nearer the
+estimate.  ``MATCH_UNITS`` is therefore 8, the planned count, with 512
+rules and 14 SRAMs (8 x 64x256, 5 x 256x128, 1 x 256x32).  The estimate
+left out the inverter that synthesis puts behind each of the 22,000 flops
+(ASAP7's scan flops have only an inverted output), and it counted the
+pending records, the crossings' storage, the 56 counters and the channel
+copies of the walk control at a fraction of their size.  The planned size
+is therefore about 86,000 cells.  The sign-off ceiling is 100,000.
 
 The RTL was frozen at commit ``0180ed1``.  Later RTL changes name the
 report, review finding or failing test that asked for them.

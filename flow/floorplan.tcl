@@ -56,13 +56,12 @@ proc place_on_grid {name x y orientation} {
 
 # MATCH ARRAY
 # Flush with the north and east edges, facing pairs around a logic channel.
-# Units 0 to 3 face the west channel in two rows and units 4 and 5 the east
-# one in the north row, since each group of four shares one key copy and
-# write-data register. The NE corner under units 4 and 5 stays free for the
-# egress. MY puts the pin edge east, R0 west. The two rows stand
-# match_row_gap apart, because the read data pins at the foot of a north
-# unit and the control pins at the head of the south one could not both be
-# reached where the two abutted.
+# Units 0 to 3 face the west channel in two rows and units 4 to 7 the east
+# one, since each group of four shares one key copy and write-data register.
+# MY puts the pin edge east, R0 west. The two rows stand match_row_gap
+# apart, because the read data pins at the foot of a north unit and the
+# control pins at the head of the south one could not both be reached where
+# the two abutted.
 set rule_srams [macros_of fakeram7_64x256]
 lassign [macro_size fakeram7_64x256] rule_width rule_height
 set pairs [expr {([llength $rule_srams] + 3) / 4}]

@@ -16,11 +16,11 @@ set tap_distance 25.0
 
 # OUTLINE
 # A 1.5:1 core at 52% of synthesized cells plus macros, fixed from the first
-# synthesis with six match units. The height is a multiple of 2.16 um, which
+# synthesis with eight match units. The height is a multiple of 2.16 um, which
 # is both the row pitch (0.27) and the M4 track pitch (0.048) times a whole
 # number, so that macros flush with the north edge keep their pins on tracks.
-set core_width 291.60
-set core_height 194.40
+set core_width 307.80
+set core_height 205.20
 set core_margin 2.16
 set target_utilization 52.0
 set placed_utilization {50.0 60.0}

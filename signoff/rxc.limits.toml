@@ -106,3 +106,12 @@ max = 5
 [[goal]]
 figure = "bench_decision_latency_max"
 max = 76
+
+# OUTLINE AT RTL FREEZE
+# Eight match units: synthesized cells (12,876 um2) and fourteen SRAMs
+# (19,822 um2) at 52% starting utilization, 1.5:1, height on 2.16 um steps:
+# core 307.80 x 205.20 um, die 312.12 x 209.52 um (65,395 um2).
+[[goal]]
+figure = "die_area_um2"
+min = 64700
+max = 65400

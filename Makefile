@@ -118,8 +118,11 @@ $(BUILD)/final.gds: $(BUILD)/stamps/gds.sum
 $(BUILD)/place.png: $(BUILD)/place.def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ openroad -no_splash -exit flow/image.tcl > $(BUILD)/logs/image.log 2>&1
 
-$(BUILD)/final.png: $(BUILD)/final.def flow/image_final.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ openroad -no_splash -exit flow/image_final.tcl > $(BUILD)/logs/image_final.log 2>&1
+# The routed picture shows cells coloured by unit, the SRAMs by name, the
+# blockages and the pins, without wires. It is drawn from the DEF alone.
+$(BUILD)/final.png: $(BUILD)/final.def flow/image_final.py
+	@mkdir -p $(BUILD)/logs
+	klayout -zz -rd routed_def=$< -rd image=$@ -r flow/image_final.py > $(BUILD)/logs/image_final.log 2>&1
 
 # CHECKS
 check-floorplan: $(BUILD)/place.def

@@ -62,9 +62,9 @@ whole sign-off.
 The sign-off command `signoff` is required; only SIGNOFF PASS signs the
 block off. Synthesis, place and route, simulation and equivalence use the
 tools named in [tools/README.rst](tools/README.rst), which also gives their
-versions. OpenROAD draws the pictures, KLayout merges the GDS, Verilator
-runs the testbench, and the ASAP7 platform of OpenROAD-flow-scripts is read
-from `$FLOW_HOME`.
+versions. OpenROAD draws the placed layout, KLayout draws the routed one
+and merges the GDS, Verilator runs the testbench, and the ASAP7 platform of
+OpenROAD-flow-scripts is read from `$FLOW_HOME`.
 
 The block is flat, so there is no flat-timing script across a hierarchy.
 

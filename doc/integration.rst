@@ -1,0 +1,531 @@
+Collage-RXC integration notes
+=============================
+
+Collage-RXC is hardened as one flat block, ``rxc`` with top module
+``rxc_top``, in ASAP7 at 1.125 GHz.  It holds eight match units and 14
+SRAMs (eight 64x256 rule SRAMs, five 256x128 for the buffer banks and the
+descriptor rings, and one 256x32 chain table).  It has five functional
+clocks and a scan clock, and it is timed in two modes, function (``func``)
+and scan shift (``shift``).  The ports and registers are specified in
+*Collage-RXC interface*, and the design and its derivations in
+*Collage-RXC design plan*.
+
+Measured figures in these notes come from run @RUN@, whose sign-off
+verdict was @SIGNOFF_VERDICT@.  Figures that rest on the SRAMs'
+typical-only views are marked as estimates.
+
+Outline
+-------
+
+All coordinates are in the die, whose origin is its SW corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size and place (um)
+   * - die
+     - 312.12 x 209.52
+   * - core
+     - 307.80 x 205.20, inset by 2.16 on each side
+   * - match array, eight 64x256
+     - 181.00 x 95.62 from x 128.96, y 111.74, flush with the north and east core edges
+   * - buffer row, five 256x128 and one 256x32
+     - 127.96 x 84.00 from x 132.00, y 2.16, flush with the south core edge
+   * - egress column
+     - 50.00 wide along the east core edge, under the match array
+   * - metal used
+     - M1 to M7
+
+The match array is two groups of four units.  Units 0 to 3 face the west
+channel (x 162.21 to 186.21) and units 4 to 7 the east channel (x 252.71 to
+276.71), each group in two rows 2.016 um apart.  Each SRAM has its signal
+pins on one long edge, which faces a channel.  The rest of the core is
+standard cells.
+
+Pins
+----
+
+Signal pins sit on the die edge.  Pins on the east and west edges are on
+M4 and M6, and pins on the north and south edges on M5.  Neighbouring pins
+are at least two tracks apart.  No signal pin is on M7, because the M7
+supply straps run out to the north and south die edges.
+
+Stretches are measured along the edge from the SW corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - stretch (um)
+   * - north
+     - ``rx10_*``, ``rxq_*``, ``ptp_*``, ``pause_req``
+     - 123
+     - 10 to 126, west of the match array
+   * - east
+     - ``m_axis_*``
+     - 232
+     - 10 to 109, beside the egress column
+   * - south
+     - ``ahb_*``, ``hresetn``
+     - 115
+     - 12 to 130, west of the buffer row
+   * - south
+     - ``hclk``
+     - 1
+     - 4, on M5
+   * - west
+     - ``scan_*``
+     - 51
+     - 16 to 199
+   * - west
+     - ``core_clk``, ``core_rst_n``
+     - 2
+     - 4 and 8, on M4
+
+Of the AHB inputs, ``ahb_haddr`` bits 31 to 12 and 1 to 0,
+``ahb_htrans[0]``, ``ahb_hburst``, ``ahb_hprot`` and ``ahb_hmastlock`` are
+not read.  Their pins have no load inside the block.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - period
+     - source
+   * - ``core_clk``
+     - west edge, y = 4
+     - 888.9 ps
+     - chip PLL
+   * - ``hclk``
+     - south edge, x = 4
+     - 3555.6 ps
+     - ``core_clk`` divided by 4 at the PLL, rising edges aligned
+   * - ``rx10_clk``
+     - north edge
+     - 6.4 ns
+     - 10G PCS, asynchronous
+   * - ``rxq_clk``
+     - north edge
+     - 8 ns
+     - quad 1G PCS, asynchronous
+   * - ``ptp_clk``
+     - north edge
+     - 4 ns
+     - time reference, asynchronous
+   * - ``scan_clk``
+     - west edge
+     - 10 ns
+     - tester, shift only
+
+Each functional clock drives its own tree from a root mux, which passes
+``scan_clk`` instead when ``scan_mode`` is high.  ``core_clk`` and ``hclk``
+enter near the SW corner, beside their root muxes.
+
+``hclk`` and ``core_clk`` are timed together with no synchronizer between
+them, and a path between the two gets one core cycle (888.9 ps) in either
+direction.  The constraints place the rising edges of both clocks at
+time 0 on their pins.  The chip must therefore derive ``hclk`` from
+``core_clk`` by division at the PLL and deliver the two with aligned rising
+edges at the block's pins.  Any skew between the two pins comes straight
+out of the slack of the crossing paths.
+
+Inside the block, delay buffers ahead of the ``hclk`` root mux bring its
+mean arrival within 5 ps of ``core_clk``'s at TT.  The specification limits
+the arrival difference between an ``hclk`` and a ``core_clk`` register on a
+crossing path to 30 ps.
+
+The mean arrival of a clock is the mean, over its rising-edge registers, of
+the arrival midway between early and late, with SRAMs and clock gates left
+out.  The port budgets count from it.
+
+.. list-table:: Mean clock arrival at the registers (ps), run @RUN@
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - @CORE_CLK_MEAN_SS_PS@
+     - @CORE_CLK_MEAN_TT_PS@
+     - @CORE_CLK_MEAN_FF_PS@
+   * - ``hclk``
+     - @HCLK_MEAN_SS_PS@
+     - @HCLK_MEAN_TT_PS@
+     - @HCLK_MEAN_FF_PS@
+   * - ``rx10_clk``
+     - @RX10_CLK_MEAN_SS_PS@
+     - @RX10_CLK_MEAN_TT_PS@
+     - @RX10_CLK_MEAN_FF_PS@
+   * - ``rxq_clk``
+     - @RXQ_CLK_MEAN_SS_PS@
+     - @RXQ_CLK_MEAN_TT_PS@
+     - @RXQ_CLK_MEAN_FF_PS@
+
+.. list-table:: Clock figures, run @RUN@
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - result
+   * - ``core_clk`` insertion, latest register or SRAM clock pin, SS
+     - 350 ps
+     - @CORE_CLK_LATENCY_PS@
+   * - ``hclk`` against ``core_clk`` at the registers of a crossing path
+     - 30 ps
+     - @HCLK_CORE_GAP_PS@
+   * - worst setup slack between ``core_clk`` and ``hclk``
+     -
+     - @HCLK_CORE_SETUP_SLACK_PS@
+   * - worst hold slack between ``core_clk`` and ``hclk``
+     -
+     - @HCLK_CORE_HOLD_SLACK_PS@
+
+Port budgets
+------------
+
+All inputs, clocks included, are assumed to be driven by a
+BUFx2_ASAP7_75t_R, and each port carries a load of 4 fF.  A budget is the
+time outside the block.  For an input it is the latest time after the clock
+edge at which the signal reaches the pin.  For an output it is the time
+that the chip needs from the pin to its capturing register, setup
+included.  The minimum is 0 for all ports.  An input must hold until the
+edge, and an output changes no earlier than the edge.
+
+The edge is the one at the registers of the block, at the mean arrival
+given above, and not the one at the clock pin.  Seen from the clock pin, an
+input may arrive later by the mean arrival.  For the same reason the chip
+registers on these paths should be clocked about as late as those of the
+block, or the hold side of the budget will not be met.
+
+.. list-table:: Function
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - clock
+     - period (ps)
+     - budget (ps)
+   * - ``rx10_rxd``, ``rx10_rxc``
+     - in
+     - ``rx10_clk``
+     - 6400
+     - 2900
+   * - ``rxq_rxd``, ``rxq_rxdv``, ``rxq_rxer``
+     - in
+     - ``rxq_clk``
+     - 8000
+     - 3600
+   * - ``m_axis_tready``
+     - in
+     - ``core_clk``
+     - 888.9
+     - 360
+   * - ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tlast``, ``m_axis_tvalid``, ``m_axis_tuser``, ``m_axis_tdest``
+     - out
+     - ``core_clk``
+     - 888.9
+     - 360
+   * - ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hburst``, ``ahb_hprot``, ``ahb_hmastlock``, ``ahb_hwdata``, ``ahb_hready``
+     - in
+     - ``hclk``
+     - 3555.6
+     - 1800
+   * - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``
+     - out
+     - ``hclk``
+     - 3555.6
+     - 1800
+
+The other ports have no budget.  They are bounded from pin to register or
+from register to pin, with no hold check, because their receivers
+synchronize them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - bound (ps)
+   * - ``pause_req``
+     - out
+     - 888.9 from the clock pin of its ``core_clk`` register, synchronized by each MAC
+   * - ``core_rst_n``
+     - in
+     - 888.9 to the first stage of the reset synchronizer
+   * - ``hresetn``
+     - in
+     - 3555.6 to the first stage
+   * - ``rx10_rst_n``, ``rxq_rst_n``, ``ptp_rst_n``
+     - in
+     - 4000 to the first stage
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - held at 0 in function
+
+Supplies and IR drop
+--------------------
+
+The block has one supply pair, VDD and VSS, in one voltage domain.  Its
+supply pins are the M7 straps of its grid, which run north to south over
+the whole core and out to the north and south die edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+   * - M7, block supply pins
+     - vertical
+     - 0.544, with VDD and VSS 0.256 apart
+     - 10.8
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+
+The lower layers are given in *Collage-RXC design plan*, section Power
+grid.  We expect the chip grid to reach the block from above, with M8
+straps across the block and V7 vias onto each M7 strap they cross.
+
+The sign-off IR analysis feeds each net over the whole of its M7 pins, so
+the figure of the block assumes that each strap is held at the supply
+along its length.  The static drops of the levels add.  The drop in the
+chip grid down to the straps, and along a strap between two chip vias,
+comes on top of that of the block.  The specification allows the block 3%
+of the supply on each rail, and the chip grid and package must keep within
+what remains of the chip budget.  We suggest reserving the full 3% for the
+block, because the measured drop is an estimate.
+
+.. list-table:: Power and IR drop, run @RUN@
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - result
+   * - static IR drop, VDD
+     - 3%
+     - @IR_VDD_PCT@ (estimate)
+   * - static IR drop, VSS
+     - 3%
+     - @IR_VSS_PCT@ (estimate)
+   * - power at TT, function, sign-off workload
+     -
+     - @POWER_MW@ mW (estimate)
+   * - of which SRAMs
+     -
+     - @POWER_SRAM_MW@ mW (estimate)
+
+The SRAM power adds the specification's figures (3.5 mW for each 64x256,
+3.0 mW for each 256x128 and 1.2 mW for the 256x32) to what their typical
+views give.  The IR drop follows from that power.
+
+Keep-outs
+---------
+
+- Over the block, the chip may use M8 and above.  M1 to M7 carry the
+  signals, grid and pins of the block.
+- The M7 straps end on the north and south die edges.  Chip wires on M7
+  must keep their spacing from those two edges.
+- Pins are reached from outside the die on their own layer.
+
+The block has keep-outs of its own, which need nothing from the chip:
+
+- A halo of 1 um without rows around each SRAM.
+- A further 2 um without rows in front of each 64x256 pin edge, where the
+  SRAM has a pin on every M4 track.
+- A strip of 7.5 um without cells under the match array (x 132.00 to
+  259.96, y 104.24 to 111.74), which carries the wires out of the match
+  channels.
+
+Resets
+------
+
+Each reset input is asynchronous and active low, and acts on its own
+domain alone.  It goes only to the first of the three flops of the reset
+synchronizer of its domain, and the third flop drives the reset net of the
+domain.  A reset therefore takes effect two to three cycles of its domain
+clock after the pin falls, and is released the same way.  The clock must
+run while the reset is low, and the reset must stay low across rising
+edges of that clock to be seen.  In ``scan_mode`` the synchronized resets
+are held inactive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - effect
+   * - ``core_rst_n``
+     - ``core_clk``
+     - The classifier, buffer, rings, egress and registers reset, and ``m_axis_tvalid`` and ``pause_req`` are low.  AHB accesses to core registers get ERROR.  Frames are taken again about 260 cycles after release.
+   * - ``hresetn``
+     - ``hclk``
+     - The AHB slave and the snapshot request side reset, and ``ahb_hreadyout`` is high.  The core keeps running.
+   * - ``rx10_rst_n``
+     - ``rx10_clk``
+     - The 10G ingress stops, and unfinished frames of port 0 are aborted.
+   * - ``rxq_rst_n``
+     - ``rxq_clk``
+     - The 1G ingresses stop, and unfinished frames of ports 1 to 4 are aborted.
+   * - ``ptp_rst_n``
+     - ``ptp_clk``
+     - The time count restarts at 0 and timestamps around it are marked invalid.  An open snapshot request ends with ERROR.
+
+The resets may be asserted in any order and at any time while the other
+clocks run.  What each port shows during and after a reset is given in
+*Collage-RXC interface*, section Resets, and the handshake that relinks a
+port in *Collage-RXC design plan*, section Resets of one domain.
+
+Scan
+----
+
+All flops are scan flops on 24 chains, and chain i runs from
+``scan_in[i]`` to ``scan_out[i]``.  In test, ``scan_mode`` is held high.
+It selects ``scan_clk`` at all five clock roots and holds the synchronized
+resets inactive.  ``scan_en`` high shifts the chains and also opens the
+clock gates, and ``scan_en`` low captures.  In function both are held low.
+
+Shift runs at 100 MHz.  Each data input, ``scan_in`` included, and each
+output has 40% of the ``scan_clk`` period outside the block (4000 ps) each
+way, counted from the mean arrival of ``scan_clk`` at the registers.  The
+scan clock reaches the five root muxes at different times, so that the
+five trees end together.
+
+The flops of each tree are chained along a Hilbert curve over the core.
+Where a chain passes from one tree to another, a lockup latch (DLLx1)
+clocked by the last flop of the old tree holds the bit for half a period.
+ASAP7's scan flops have only an inverted output, so every link inverts,
+and a chain with an odd number of flops returns its input inverted.  The
+chain report of the run lists the length, latches and trees of each chain.
+In RTL simulation ``scan_out`` is tied low, and only the netlist shifts.
+
+.. list-table:: Scan chains, run @RUN@
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - result
+   * - chains
+     - 24
+     - 24
+   * - scan flops
+     -
+     - @SCAN_FLOPS@
+   * - flops per chain
+     - within 10% of each other
+     - @CHAIN_MIN@ to @CHAIN_MAX@
+   * - lockup latches
+     -
+     - @LOCKUP_LATCHES@
+   * - shift simulation of the routed netlist
+     - exact for each chain
+     - @SCAN_SIM_RESULT@
+
+Views
+-----
+
+``make views`` builds the views of the routed block.  Sign-off times both
+modes at SS (0.63 V, 100 C), TT and FF, with 5% on-chip variation on cells
+and wires, 10% on the SRAMs, a setup uncertainty of 3% of each period and
+a hold uncertainty of 10 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - use
+     - corner and mode
+   * - GDS
+     - chip stream-out and merge
+     -
+   * - abstract LEF
+     - chip floorplan, grid and routing
+     -
+   * - Liberty
+     - chip timing with the block as one cell
+     - SS for setup and FF for hold, function only
+   * - final netlist
+     - gate-level simulation, flat chip timing
+     - both modes
+   * - SPEF
+     - flat chip timing and power, with the final netlist
+     - SS, TT and FF
+   * - constraints for ``func`` and ``shift``
+     - flat timing of the block inside the chip
+     - one file for each mode
+   * - hold-buffer report
+     - hold repair by class of register
+     - repair at SS, TT and FF, both modes
+
+The kit has no layout for the SRAMs, and the GDS holds them as empty cells,
+black boxes with the pins of their LEF.  The chip merge must supply their
+layouts under the cell names ``fakeram7_64x256``, ``fakeram_256x128`` and
+``fakeram7_256x32``.
+
+The Liberty covers function only, and there is none at TT.  In shift the
+chip has only to meet the 40% budgets, and a flat analysis with the
+netlist, the SPEF and the shift constraints checks it where wanted.  The
+kit has one set of wire resistances and capacitances, and one SPEF serves
+all three corners.  The standalone constraints carry the clocks, budgets,
+bounds and exceptions of the sign-off modes and read no other file.
+
+The netlist uses LVT, RVT and SLVT cells, and the kit has simulation models
+of its RVT cells only.  For gate-level simulation the LVT and SLVT names
+are mapped to the RVT ones, which have the same function, and the SRAMs
+take the models kept in the repository.
+
+.. list-table:: Hold buffers, run @RUN@
+   :header-rows: 1
+
+   * - class
+     - share of standard-cell area
+   * - SRAM pin
+     - @HOLD_SRAM_PCT@ (estimate)
+   * - scan shift
+     - @HOLD_SCAN_PCT@
+   * - cross-domain
+     - @HOLD_CROSS_PCT@
+   * - functional
+     - @HOLD_FUNC_PCT@
+   * - total, limit 10%
+     - @HOLD_SHARE_PCT@
+
+Estimates
+---------
+
+The SRAMs have typical views only, and one view serves at SS, TT and FF
+with a derate of 10%.  The rule read, for example, is taken as 240 ps from
+clock to output in setup analysis against 218 ps typical.  These figures
+rest on that view and are estimates:
+
+- The slack of each path that starts or ends at an SRAM pin.
+- The hold buffers at SRAM pins, and with them part of the total.
+- The Liberty arcs whose paths reach an SRAM.
+- The SRAM power, the power of the block and the IR drop.
+
+No output arc of the Liberty passes an SRAM, since each output leaves a
+flop.
+
+Not checked
+-----------
+
+- Capture (``scan_en`` low under ``scan_clk``) and the switching of
+  ``scan_en`` are repaired in the flow, but neither is a sign-off mode.
+- No test patterns were made and no fault coverage was measured.
+- Dynamic IR drop and current density were not judged.
+- The kit's technology LEF states no antenna rules, so the antenna check
+  finds nothing, on the block and at its pins.
+- DRC and LVS of the block see the SRAMs as black boxes.
+- The alignment of ``hclk`` with ``core_clk`` at the pins, and the clock
+  arrival of the chip registers on the port paths, are left to the chip
+  to check.

@@ -688,13 +688,13 @@ a cycle with both high.
 Floorplan
 ---------
 
-The outline was fixed from the synthesis at ``MATCH_UNITS`` = 6: 83,945
-cells with 12,479 um2 of cell area, and 16,710 um2 of macros (six 64x256,
-five 256x128 and one 256x32).  At 52% starting utilization the core needs
-56,132 um2, 290.2 x 193.4 um at 1.5:1.  The height is rounded up to
-90 x 2.16 um, because 2.16 um is a whole number of rows (0.27 um) and of M4
+The outline was fixed from the synthesis at ``MATCH_UNITS`` = 8: 87,596
+cells with 12,883 um2 of cell area, and 19,822 um2 of macros (eight
+64x256, five 256x128 and one 256x32).  At 52% starting utilization the core
+needs 62,890 um2, 307.1 x 204.8 um at 1.5:1.  The height is rounded up to
+95 x 2.16 um, because 2.16 um is a whole number of rows (0.27 um) and of M4
 tracks (0.048 um), so that macros flush with the north edge keep their pins
-on tracks.
+on tracks, and the width follows at 1.5:1.
 
 .. list-table::
    :header-rows: 1
@@ -702,13 +702,15 @@ on tracks.
    * - item
      - size (um)
    * - core
-     - 291.60 x 194.40 (56,687 um2, 51.5% at the start)
+     - 307.80 x 205.20 (63,161 um2, 51.8% at the start)
    * - die
-     - 295.92 x 198.72, the core inset by 2.16 on every side
+     - 312.12 x 209.52 (65,395 um2), the core inset by 2.16 on every side
    * - match array
      - 181.00 x 95.62, flush with the north and east core edges
    * - buffer row
      - 127.96 x 84.00, flush with the south edge, its east end 50.00 from the east edge
+   * - egress column
+     - 50.00 x 109.58, on the east edge under units 5 and 7
    * - wire strip
      - 7.50 high, under the south row of the match array and over the buffer row
    * - macro halo
@@ -727,17 +729,14 @@ every pin edge faces a channel.
 
 - Match array.  Each group of four units shares one key copy and one
   write-data register in the walk control, so units 0 to 3 face the west
-  channel (x 146.01 to 170.01) in two rows and units 4 and 5 the east
-  channel (x 236.51 to 260.51) in the north row.  Each unit 2k stands in MY
-  on the left and 2k+1 in R0 on the right, the lower index in the north
-  row, and units 1 and 4 stand back to back.  Each channel holds the
+  channel (x 162.21 to 186.21) and units 4 to 7 the east channel (x 252.71
+  to 276.71), each group in two rows.  Each unit 2k stands in MY on the
+  left and 2k+1 in R0 on the right, the lower index in the north row, and
+  units 1 and 4, and 3 and 6, stand back to back.  Each channel holds the
   compare flops, first-hit state and key copy of its units.
-- The NE corner under units 4 and 5 (x 203.26 to 293.76, y 102 to 149.76)
-  is placed normally.  It extends the buffer and egress column, and the
-  east pins can reach up to it.
-- The two rows of the west column stand 2.016 um apart (42 M4 tracks).
-  Where they abutted, the read data pins at the foot of a north unit and
-  the control pins at the head of the unit below could not both be reached.
+- The two rows stand 2.016 um apart (42 M4 tracks).  Where they abutted,
+  the read data pins at the foot of a north unit and the control pins at
+  the head of the unit below could not both be reached.
 - The 64x256 has a signal pin on every M4 track of its pin edge.  In front
   of each such edge the halo and the pin keep-out (3 um in all) have no
   rows, and the match channels are 24 um wide, so that 18 um of rows
@@ -745,14 +744,38 @@ every pin edge faces a channel.
 - Buffer row.  Three facing pairs, MY on the left and R0 on the right,
   around 12 um channels: bank 0 and bank 1, bank 2 and bank 3, then the
   ring SRAM and the chain table nearest the egress column.  The row runs
-  from x 115.80 to 243.76.
-- Wire strip.  A placement blockage from x 115.80 to 203.26 and y 93.44 to
-  100.94 has no rows, so that the west match channel opens into free
-  wiring.  The 7.3 um between the strip and the buffer row is placed
-  normally.
+  from x 132.00 to 259.96, under the match array, whose west edge is at
+  x 128.96.
+- Egress column.  Frames leave the banks and the ring SRAM eastward to the
+  ``m_axis_`` pins, so the egress, the ring control and the output flops
+  take the column between the buffer row and the east edge (x 259.96 to
+  309.96, y 2.16 to 111.74).  The match array is 181 um wide at six and at
+  eight units, because it holds two groups of four either way, so the
+  buffer row keeps its place under it and the column keeps its width.  At
+  eight units units 6 and 7 fill the NE corner that was placed at six,
+  and the column is the only placed region east of the row.  It also
+  takes part of the counters that the egress and the buffer manager feed
+  (run 04: 1,720 um2 of cells on its 5,479 um2, 340 of them egress).
+- Wire strip.  A placement blockage from x 132.00 to 259.96 and y 104.24
+  to 111.74 has no rows, so that both match channels open into free wiring.
+  The 18 um between the strip and the buffer row is placed normally, and
+  holds the buffer manager's decision and write side next to the channel
+  mouths and the bank channels.
 - Every macro is flush with a core edge or at least 14 um from it, because
   shorter rows beside a macro lose their taps.  Macro origins lie on the
   0.048 um M4 track pitch in y.
+
+Standard cells are not fenced.  The timing-driven placer puts them where
+their data flows, and the picture of run 04 shows the result: the 10G and
+1G ingresses and the FIFO write sides under the north pins, the FIFO read
+sides and the key queue west of the match array, the walk control and
+the compare logic in the two match channels, and the buffer manager
+between the port FIFOs and the bank channels, because it takes every
+FIFO word and writes the banks.  The register block lands in the egress
+column and beside the resolve, next to the rule staging that feeds the
+channels' write-data registers and the counters that the egress and
+buffer manager increment.  The AHB slave is small and sits between its
+south pins and the register block.
 
 Pins
 ~~~~
@@ -768,7 +791,7 @@ Pins
      - from 10 um to the match array
    * - east
      - ``m_axis_*``
-     - from 10 um to units 4 and 5
+     - from 10 um to the match array
    * - south
      - ``ahb_*``, ``hresetn``, and ``hclk`` at x = 4
      - from 12 um to the buffer row
@@ -826,7 +849,7 @@ core, and the list is cut into 24 chains of equal length (one flop apart).
 A DLLx1 lockup latch, clocked by the last flop of the old tree, stands
 wherever a chain changes tree.  A chain never ends on a flop that samples a
 port or another tree, so no synchronizer's first stage drives a
-``scan_out``.  With six match units the chains hold 905 and 906 flops,
+``scan_out``.  With eight match units the chains hold 925 and 926 flops,
 with four lockup latches in all.
 
 Clock tree

@@ -20,9 +20,9 @@ export FLOW_HOOKS := tools/hooks
 # hints of synthesis as guides.
 EQUIV = bash tools/equiv.sh
 
-# LAYOUT CHECKS
-# The checks read the layout tool's databases, so they run in it, on four
-# threads, since they write nothing back.
+# LAYOUT CHECKS AND HAND-OFF VIEWS
+# The checks and the views read the layout tool's databases, so they run in
+# it, on four threads, since they write nothing back.
 PNR_CHECK = laypnr -threads 4 -no_splash -exit
 
 # SIMULATION

@@ -10,6 +10,21 @@ synth = "build/rxc/synth.v"
 def = "build/rxc/final.def"
 gds = "build/rxc/final.gds"
 
+# HAND-OFF VIEWS
+# make views writes them from the routed layout into build/rxc/views, and
+# the committed copies must match what it wrote.
+[[rebuilt]]
+built = "build/rxc/views/rxc_top.lef"
+committed = "views/rxc_top.lef"
+
+[[rebuilt]]
+built = "build/rxc/views/rxc_top_ss.lib"
+committed = "views/rxc_top_ss.lib"
+
+[[rebuilt]]
+built = "build/rxc/views/rxc_top_ff.lib"
+committed = "views/rxc_top_ff.lib"
+
 # MODES
 [[mode]]
 name = "func"

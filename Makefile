@@ -132,7 +132,7 @@ VIEWS := $(BUILD)/views
 VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.gds .lef _ss.lib _ff.lib .v .spef _func.sdc _shift.sdc) \
     $(VIEWS)/hold_buffers.rpt
 
-.PHONY: views
+.PHONY: views check-views check-views-selftest
 views: $(VIEW_FILES)
 
 $(VIEWS)/$(TOP).gds: $(BUILD)/final.gds
@@ -214,6 +214,13 @@ vt-report: $(CHECK_DB)
 
 hold-report: $(CHECK_DB)
 	$(call run_check,hold_buffers,CHECK_DB=$< HOLD_DETAIL=$(BUILD)/reports/hold_buffers_detail.rpt $(PNR_CHECK) scripts/hold_buffers.tcl)
+
+# Each timing model against timing of the routed layout at its own corner.
+VIEW_CHECK = CHECK_DB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/final.spef $(PNR_CHECK) scripts/check_views.tcl
+
+check-views: $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib
+	$(call run_check,check_views_SS,CHECK_CORNER=SS CHECK_LIBERTY=$(VIEWS)/$(TOP)_ss.lib $(VIEW_CHECK))
+	$(call run_check,check_views_FF,CHECK_CORNER=FF CHECK_LIBERTY=$(VIEWS)/$(TOP)_ff.lib $(VIEW_CHECK))
 
 # SIMULATION CHECKS
 # The scan shift runs on the routed netlist once there is one, else on the
@@ -300,6 +307,11 @@ xcheck-selftest:
 	    > $(BUILD)/selftest/xcheck_reset.f
 	$(call expect_failure,xcheck_reset,$(call simulate,$(BUILD)/selftest/xcheck_reset.f,rxc_xcheck_tb))
 
+# The SS model against FF timing of the same layout. It needs the routed
+# layout, which CI does not build, so sign-off runs it and selftest does not.
+check-views-selftest: $(VIEWS)/$(TOP)_ss.lib
+	$(call expect_failure,views_corner,CHECK_CORNER=FF CHECK_LIBERTY=$< $(VIEW_CHECK))
+
 selftest: check-floorplan-selftest clock-report-selftest vt-report-selftest hold-report-selftest scan-sim-selftest xcheck-selftest
 
 # The placed netlist, with its scan chains, against the RTL in functional mode.
@@ -311,7 +323,7 @@ early: $(BUILD)/place.def
 
 # A whole sign-off run takes most of the machine: run one at a time. The
 # committed views are compared with those built here.
-signoff: final views
+signoff: final views check-views check-views-selftest
 	signoff run signoff/$(DESIGN).toml
 
 # RTL and testbench checks of sign-off: design description, every bench run,

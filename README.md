@@ -57,6 +57,37 @@ the four-state check, and `signoff run --only lock,design,bench,coverage,mutants
 `make signoff` builds every stage from a clean checkout to GDS and runs the
 whole sign-off.
 
+## Hand-off views
+
+`make views` writes the views of the block from the routed layout into
+`build/rxc/views/`.
+
+| view | file |
+|---|---|
+| layout, with the SRAMs as black boxes | `rxc_top.gds` |
+| abstract: outline, signal pins, supply straps on M7, obstructions | `rxc_top.lef` |
+| timing models of the functional mode at SS and FF | `rxc_top_ss.lib`, `rxc_top_ff.lib` |
+| netlist and parasitics | `rxc_top.v`, `rxc_top.spef` |
+| constraints of each mode | `rxc_top_func.sdc`, `rxc_top_shift.sdc` |
+| hold buffers by kind | `hold_buffers.rpt` |
+
+The abstract and the two models are committed in `views/`, and sign-off
+fails where they differ from the ones just built. After a routed run they
+are taken over with
+`cp build/rxc/views/rxc_top.lef build/rxc/views/rxc_top_*.lib views/`.
+
+Each model is written in a session that has only its own corner loaded,
+from the functional SDC without its driving cells. The reset inputs and
+`pause_req` get arcs against the clock of their domain, while the bounds
+that the constraints put on them stand in the SDC alone. In the hand-off SDCs every port budget counts from a named
+register clock pin, the one nearest the mean arrival of its clock at SS, TT
+and FF, so they read without the sign-off helper.
+
+`make check-views` compares one input setup and one clock to output of each
+interface in both models with timing of the routed layout at the same
+corner. Its bad case, the SS model against FF timing, needs the routed
+layout, so `make signoff` runs it and `make ci` does not.
+
 ## Tools
 
 The sign-off command `signoff` is required; only SIGNOFF PASS signs the
@@ -77,7 +108,8 @@ The block is flat, so there is no flat-timing script across a hierarchy.
 | `model/`, `tb/` | reference model and top-level testbench |
 | `constraints/` | `func.sdc`, `shift.sdc` for sign-off, `flow.sdc` for the flow |
 | `flow/` | one Tcl script per stage, settings |
-| `scripts/` | own checks: floorplan, clocks, Vt share, hold buffers |
+| `scripts/` | own checks: floorplan, clocks, Vt share, hold buffers, timing models |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `doc/` | plan, interface, review table |
+| `views/` | abstract and timing models of the routed block, written by `make views` |
 | `runs/` | run table and records |

@@ -312,6 +312,7 @@ module rxc_tb;
   int           units = 8;
   bit           units_given = 0;
   longint       core_cycles = 0;
+  longint       rx10_cycles = 0;
   realtime      watchdog_ns = 300000.0;
 
   // OUTPUTS SAMPLED AHEAD OF EACH CORE EDGE
@@ -396,6 +397,9 @@ module rxc_tb;
 
   always @(posedge core_clk)
     core_cycles <= core_cycles + 1;
+
+  always @(posedge rx10_clk)
+    rx10_cycles <= rx10_cycles + 1;
 
   initial begin
     forever begin
@@ -2051,6 +2055,7 @@ module rxc_tb;
     #1000;
     wait_ready(5'h1F, 3000.0);
     check_counters();
+    last_cells();
 
     // Every port at line rate into a buffer that the sink drains slowly.  Large frames fill
     // the cells before any ring fills.  A frame may then find no free cell, but every frame
@@ -2062,6 +2067,66 @@ module rxc_tb;
     feed_all(PROFILE_LARGE, 20000.0, 0);
     wait_lines_idle();
     full_window = 0;
+  endtask
+
+  // LAST FREE CELLS
+  // Six cells stay free, two on the list behind the four of the prefetch queue.  In each step
+  // a new frame takes a cell while the frame held at the sink returns its own, and the return
+  // is swept over the cycles around the allocation, which comes about 60 core cycles after
+  // the first address byte.  Five rx10 cycles are 36 core cycles, so each offset is tried from
+  // each rx10 edge of five, to meet the allocation at five phases.  A cell handed out twice
+  // shows as a damaged frame.
+  localparam int RETURN_FIRST = 55;
+  localparam int RETURN_SPAN  = 10;
+
+  task automatic last_cells();
+    rxc_frame    f;
+    logic [31:0] value;
+    int          previous;
+
+    rule_write(rule_number(0), key_of(host(50), 0, 0, 0, 0, 0, 0, 0), key_of(ALL48, 0, 0, 0, 0, 0, 0, 0),
+               action_of(7, 0, 0, 0, 16'h7000), 1);
+    model.exact = 1;
+    sink_mode = SINK_HOLD;
+    repeat (10)
+      send_spec(plain_spec(0, host(50), 64));
+    repeat (10)
+      send_spec(plain_spec(0, host(55), 1518));
+    wait_port_idle(0);
+    #600;
+    reg_read(REG_FREE_CELLS, value);
+    if (value[8:0] != 9'd6 || model.free_cells != 6)
+      fail($sformatf("FREE_CELLS %0d before the last-cell steps, expected 6", value[8:0]));
+
+    for (int step = 0; step < 5 * RETURN_SPAN; step++) begin
+      // all but the last beat of the frame at the sink
+      sink_allowance = 3;
+      sink_mode = SINK_BEATS;
+      wait (sink_allowance == 0);
+
+      do
+        @(posedge rx10_clk);
+      while (rx10_cycles % 5 != step % 5);
+      #(DRIVE_DELAY);
+      f = build(plain_spec(0, host(50), 64));
+      f.lane = 0;
+      f.mark_at = 0;
+      previous = mark_count[0];
+      send(f);
+      wait (mark_count[0] != previous);
+      repeat (RETURN_FIRST + step / 5) @(posedge core_clk);
+      #(DRIVE_DELAY);
+      sink_allowance = 1;
+      wait_port_idle(0);
+      #100;
+    end
+    reg_read(REG_FREE_CELLS, value);
+    if (value[8:0] != 9'd6)
+      fail($sformatf("FREE_CELLS %0d after the last-cell steps, expected 6", value[8:0]));
+
+    sink_mode = SINK_OPEN;
+    wait_quiet();
+    model.exact = 0;
   endtask
 
   // HOST INTERFACE

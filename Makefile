@@ -323,8 +323,26 @@ early: $(BUILD)/place.def
 
 # A whole sign-off run takes most of the machine: run one at a time. The
 # committed views are compared with those built here.
-signoff: final views check-views check-views-selftest
-	signoff run signoff/$(DESIGN).toml
+# OWN CHECKS ON THE ROUTED LAYOUT
+# What the sign-off command does not measure, on the layout that it judges:
+# skew, insertion and the hclk boundary at SS, TT and FF on the final
+# parasitics, the Vt share and utilization, the hold buffers by class, the
+# scan shift and the four-state check of the routed netlist, and the
+# floorplan and scan check of the placed design.
+.PHONY: own-checks
+own-checks: final
+	$(MAKE) clock-report CHECK_DB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/final.spef CHECK_CORNER=SS
+	$(MAKE) clock-report CHECK_DB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/final.spef CHECK_CORNER=TT
+	$(MAKE) clock-report CHECK_DB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/final.spef CHECK_CORNER=FF
+	$(MAKE) vt-report hold-report CHECK_DB=$(BUILD)/final.odb
+	$(MAKE) scan-sim SCAN_NETLIST=$(BUILD)/final.v
+	$(MAKE) xcheck XCHECK_NETLIST=$(BUILD)/final.v
+	$(MAKE) check-floorplan
+
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+signoff: final views check-views check-views-selftest own-checks
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
 
 # RTL and testbench checks of sign-off: design description, every bench run,
 # coverage and the mutants.

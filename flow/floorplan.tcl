@@ -136,7 +136,7 @@ foreach name $rule_srams {
 # ROWS AND TAPS
 # Rows under the strip and the pin keep-outs are cut as well, so that no tap
 # or endcap lands there.
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+cut_rows -halo_width_x $macro_halo -halo_width_y $row_halo_y
 set block [ord::get_db_block]
 foreach cut $row_cuts {
     lassign [lmap value $cut {ord::microns_to_dbu $value}] cut_left cut_bottom cut_right cut_top
@@ -162,7 +162,7 @@ foreach cut $row_cuts {
     }
 }
 tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
-    -halo_width_x $macro_halo -halo_width_y $macro_halo
+    -halo_width_x $macro_halo -halo_width_y $row_halo_y
 
 # PINS
 # Ingress and flow control leave on the north edge west of the match array,

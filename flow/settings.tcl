@@ -32,6 +32,12 @@ set buffer_channel 12.0
 set egress_column 50.0
 set strip_height 7.5
 set macro_halo 1.0
+
+# The grid ends the core straps at macro_halo, so the rail of a row that
+# starts right there got no via to them. Rows therefore stop one row
+# further above and below a macro than the grid does (run 04: 16 mV on the
+# first row over the buffer row).
+set row_halo_y [expr {$macro_halo + 0.27}]
 set rule_pin_keepout 2.0
 set macro_pin_clearance 10.0
 set edge_clearance 14.0

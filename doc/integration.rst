@@ -10,8 +10,10 @@ and scan shift (``shift``).  The ports and registers are specified in
 *Collage-RXC interface*, and the design and its derivations in
 *Collage-RXC design plan*.
 
-Measured figures in these notes come from run @RUN@, whose sign-off
-verdict was @SIGNOFF_VERDICT@.  Figures that rest on the SRAMs'
+Measured figures in these notes come from the runs named with each table
+(see the run records).  Run 04 is the whole sign-off of the eight-unit
+layout, and run 05 the layout with rows clear of the grid's macro halo,
+which is the one handed off.  Figures that rest on the SRAMs'
 typical-only views are marked as estimates.
 
 Outline
@@ -145,7 +147,7 @@ The mean arrival of a clock is the mean, over its rising-edge registers, of
 the arrival midway between early and late, with SRAMs and clock gates left
 out.  The port budgets count from it.
 
-.. list-table:: Mean clock arrival at the registers (ps), run @RUN@
+.. list-table:: Mean clock arrival at the registers (ps), sign-off of run 04
    :header-rows: 1
 
    * - clock
@@ -153,23 +155,23 @@ out.  The port budgets count from it.
      - TT
      - FF
    * - ``core_clk``
-     - @CORE_CLK_MEAN_SS_PS@
-     - @CORE_CLK_MEAN_TT_PS@
-     - @CORE_CLK_MEAN_FF_PS@
+     - 298.5
+     - 232.4
+     - 197.6
    * - ``hclk``
-     - @HCLK_MEAN_SS_PS@
-     - @HCLK_MEAN_TT_PS@
-     - @HCLK_MEAN_FF_PS@
+     - 305.8
+     - 228.8
+     - 187.0
    * - ``rx10_clk``
-     - @RX10_CLK_MEAN_SS_PS@
-     - @RX10_CLK_MEAN_TT_PS@
-     - @RX10_CLK_MEAN_FF_PS@
+     - 190.2
+     - 141.5
+     - 115.3
    * - ``rxq_clk``
-     - @RXQ_CLK_MEAN_SS_PS@
-     - @RXQ_CLK_MEAN_TT_PS@
-     - @RXQ_CLK_MEAN_FF_PS@
+     - 210.2
+     - 161.2
+     - 135.5
 
-.. list-table:: Clock figures, run @RUN@
+.. list-table:: Clock figures, run 05 (own clock report on the final parasitics, and the flow's timing)
    :header-rows: 1
 
    * - figure
@@ -177,16 +179,16 @@ out.  The port budgets count from it.
      - result
    * - ``core_clk`` insertion, latest register or SRAM clock pin, SS
      - 350 ps
-     - @CORE_CLK_LATENCY_PS@
+     - 326.0 ps
    * - ``hclk`` against ``core_clk`` at the registers of a crossing path
      - 30 ps
-     - @HCLK_CORE_GAP_PS@
+     - 18.5 ps (FF), 14.3 ps (TT), 8.7 ps (SS)
    * - worst setup slack between ``core_clk`` and ``hclk``
      -
-     - @HCLK_CORE_SETUP_SLACK_PS@
+     - +94.3 ps at SS (a scan link into the hclk reset synchronizer), +268.6 ps on functional data
    * - worst hold slack between ``core_clk`` and ``hclk``
      -
-     - @HCLK_CORE_HOLD_SLACK_PS@
+     - +19.5 ps at FF (hclk to core_clk)
 
 Port budgets
 ------------
@@ -306,7 +308,7 @@ of the supply on each rail, and the chip grid and package must keep within
 what remains of the chip budget.  We suggest reserving the full 3% for the
 block, because the measured drop is an estimate.
 
-.. list-table:: Power and IR drop, run @RUN@
+.. list-table:: Power and IR drop, sign-off of run 04 (power) and run 05 (IR)
    :header-rows: 1
 
    * - figure
@@ -314,16 +316,22 @@ block, because the measured drop is an estimate.
      - result
    * - static IR drop, VDD
      - 3%
-     - @IR_VDD_PCT@ (estimate)
+     - 2.61% (estimate)
    * - static IR drop, VSS
      - 3%
-     - @IR_VSS_PCT@ (estimate)
+     - 1.56% (estimate)
    * - power at TT, function, sign-off workload
      -
-     - @POWER_MW@ mW (estimate)
+     - 117.5 mW (estimate)
    * - of which SRAMs
      -
-     - @POWER_SRAM_MW@ mW (estimate)
+     - 88.6 mW (estimate)
+
+The worst drop on both rails sits at one spot, a cluster of SRAM clock
+buffers at x 241, y 78 by the ring SRAM.  Elsewhere the block reads at
+most 6.5 mV (0.93%) on VDD.  The chip grid should therefore reach the M7
+straps over the buffer row and the egress column at least as densely as
+elsewhere.
 
 The SRAM power adds the specification's figures (3.5 mW for each 64x256,
 3.0 mW for each 256x128 and 1.2 mW for the 256x32) to what their typical
@@ -409,7 +417,7 @@ and a chain with an odd number of flops returns its input inverted.  The
 chain report of the run lists the length, latches and trees of each chain.
 In RTL simulation ``scan_out`` is tied low, and only the netlist shifts.
 
-.. list-table:: Scan chains, run @RUN@
+.. list-table:: Scan chains, run 05
    :header-rows: 1
 
    * - figure
@@ -420,16 +428,16 @@ In RTL simulation ``scan_out`` is tied low, and only the netlist shifts.
      - 24
    * - scan flops
      -
-     - @SCAN_FLOPS@
+     - 22,212
    * - flops per chain
      - within 10% of each other
-     - @CHAIN_MIN@ to @CHAIN_MAX@
+     - 925 to 926
    * - lockup latches
      -
-     - @LOCKUP_LATCHES@
+     - 4
    * - shift simulation of the routed netlist
      - exact for each chain
-     - @SCAN_SIM_RESULT@
+     - passes, every chain shifts its pattern out exactly
 
 Views
 -----
@@ -443,29 +451,40 @@ a hold uncertainty of 10 ps.
    :header-rows: 1
 
    * - view
+     - file in ``build/rxc/views``
      - use
      - corner and mode
    * - GDS
+     - ``rxc_top.gds``
      - chip stream-out and merge
      -
    * - abstract LEF
+     - ``rxc_top.lef``
      - chip floorplan, grid and routing
      -
    * - Liberty
+     - ``rxc_top_ss.lib``, ``rxc_top_ff.lib``
      - chip timing with the block as one cell
      - SS for setup and FF for hold, function only
    * - final netlist
+     - ``rxc_top.v``
      - gate-level simulation, flat chip timing
      - both modes
    * - SPEF
+     - ``rxc_top.spef``
      - flat chip timing and power, with the final netlist
      - SS, TT and FF
-   * - constraints for ``func`` and ``shift``
+   * - constraints
+     - ``rxc_top_func.sdc``, ``rxc_top_shift.sdc``
      - flat timing of the block inside the chip
      - one file for each mode
    * - hold-buffer report
+     - ``hold_buffers.rpt``
      - hold repair by class of register
      - repair at SS, TT and FF, both modes
+
+The LEF and the two Liberty models are also kept in the repository under
+``views/``, and sign-off holds them equal to the ones that it rebuilds.
 
 The kit has no layout for the SRAMs, and the GDS holds them as empty cells,
 black boxes with the pins of their LEF.  The chip merge must supply their
@@ -477,28 +496,34 @@ chip has only to meet the 40% budgets, and a flat analysis with the
 netlist, the SPEF and the shift constraints checks it where wanted.  The
 kit has one set of wire resistances and capacitances, and one SPEF serves
 all three corners.  The standalone constraints carry the clocks, budgets,
-bounds and exceptions of the sign-off modes and read no other file.
+bounds and exceptions of the sign-off modes and read no other file.  Each
+port budget there counts from a named register clock pin, the one whose
+arrival lies nearest the mean arrival of its clock, in place of the
+sign-off helper that finds it at each corner.  A Liberty model cannot hold
+a bound, so the resets get setup arcs against their own clock and
+``pause_req`` a clock-to-output arc, and their bounds stand in the
+constraints alone.
 
 The netlist uses LVT, RVT and SLVT cells, and the kit has simulation models
 of its RVT cells only.  For gate-level simulation the LVT and SLVT names
 are mapped to the RVT ones, which have the same function, and the SRAMs
 take the models kept in the repository.
 
-.. list-table:: Hold buffers, run @RUN@
+.. list-table:: Hold buffers, run 05
    :header-rows: 1
 
    * - class
      - share of standard-cell area
    * - SRAM pin
-     - @HOLD_SRAM_PCT@ (estimate)
+     - 1.02% (estimate)
    * - scan shift
-     - @HOLD_SCAN_PCT@
+     - 1.04%
    * - cross-domain
-     - @HOLD_CROSS_PCT@
+     - 0.42%
    * - functional
-     - @HOLD_FUNC_PCT@
+     - 0.18%
    * - total, limit 10%
-     - @HOLD_SHARE_PCT@
+     - 2.67%
 
 Estimates
 ---------

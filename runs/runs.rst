@@ -3,7 +3,9 @@ Runs
 
 One row for each run that decided something.  Slack is the worst at SS on
 core_clk unless the record says otherwise; hold is the worst over SS, TT
-and FF; area is standard-cell area without taps and fill.
+and FF; area is standard-cell area without taps and fill.  Hold buffers are
+given as a share of that area, split into SRAM-pin, scan-shift,
+cross-domain and functional repairs.
 
 .. list-table::
    :header-rows: 1
@@ -17,6 +19,7 @@ and FF; area is standard-cell area without taps and fill.
      - overflow
      - DRC
      - area (um2)
+     - hold buffers
      - record
    * - 01
      - ``2be2062``
@@ -27,6 +30,7 @@ and FF; area is standard-cell area without taps and fill.
      - not routed
      - not routed
      - 12,479 (synthesis)
+     - not repaired
      - `first synthesis <01-first-synthesis.rst>`_
    * - 02
      - working tree on ``31dee75``
@@ -37,6 +41,7 @@ and FF; area is standard-cell area without taps and fill.
      - none; 1,024 tracks over the derated capacity
      - 0
      - 15,507
+     - 3.31% (1.27, 1.31, 0.54, 0.19)
      - `clock tree, routing and GDS <02-clock-tree-and-route.rst>`_
    * - 03
      - ``7117377``
@@ -47,4 +52,27 @@ and FF; area is standard-cell area without taps and fill.
      - none
      - 84 (M4.S.2)
      - 15,507
+     - 3.31% (1.27, 1.31, 0.54, 0.19)
      - `first whole sign-off <03-first-signoff.rst>`_
+   * - 04
+     - ``cd5150b``
+     - whole sign-off
+     - +95.1
+     - 0
+     - +2.6 (shift, FF)
+     - none; 842 tracks over the derated capacity
+     - 0
+     - 15,779
+     - 2.90% (1.16, 1.12, 0.41, 0.21)
+     - `eight match units <04-eight-units.rst>`_
+   * - 05
+     - ``1e9d4fd``
+     - GDS, sign-off ir check
+     - +93.5 (flow)
+     - 0
+     - +7.4 (flow, FF)
+     - none; 811 tracks over the derated capacity
+     - 0
+     - 15,795
+     - 2.67% (1.02, 1.04, 0.42, 0.18)
+     - `rows clear of the grid's macro halo <05-row-halo.rst>`_

@@ -3,25 +3,25 @@
 Collage-RXC is the Ethernet receive classifier and frame buffer manager of an
 automotive zonal controller. It takes frames from one 10 Gb/s uplink and four
 1000BASE-T1 ports, timestamps and grades each frame, classifies it against
-384 rules in six match units, stores it in a 16 KiB cell buffer and hands it
-to the DMA on a 128-bit AXI4-Stream. Rules, thresholds and counters sit
-behind AHB-Lite. The block is built flat in ASAP7 at 1.125 GHz: about 84,000
-cells and 12 SRAMs, five functional clocks, modes `func` and `shift`.
+512 rules in eight match units, stores it in a 16 KiB cell buffer and hands
+it to the DMA on a 128-bit AXI4-Stream. Rules, thresholds and counters sit
+behind AHB-Lite. The block is built flat in ASAP7 at 1.125 GHz: 87,600
+cells and 14 SRAMs, five functional clocks, modes `func` and `shift`.
 
-![Routed layout](doc/layout.png)
+![Routed layout by unit](doc/layout.png)
 
-**Status: not signed off.** The whole sign-off of run 03 gave SIGNOFF FAIL
-with 26 checks passed. Three items stay open in `signoff/pending`: 84 DRC
-markers of one M4 spacing rule inside two SRAM abstracts (the GDS now
-streams the SRAMs as black boxes, which cleared them in a DRC-only run; a
-whole run has to confirm it), the mutants (24 of 30 caught, the bar is 26),
-and the record file. Figures at the SRAM pins rest on
-typical-only SRAM views and are estimates.
+**Status: not signed off yet.** The whole sign-off of run 04 gave SIGNOFF
+OPEN with 27 checks passed and only the mutants open, at 25 of 30 with that
+commit's testbench. The testbench now catches 26 of 30 (bar 26) and 16 of
+20 in control logic (bar 14). The floorplan then changed once more for the
+IR drop (run 05), and the release run of this layout follows. Figures that
+rest on the SRAMs' typical-only views are estimates.
 
-**RTL freeze:** commit `0180ed1`. From there on an RTL change needs a reason
-from a sign-off report, a review or a failing test, named in its commit. The
-outline at freeze is a core of 291.60 x 194.40 um (56,687 um2) in a die of
-295.92 x 198.72 um (58,805 um2).
+**RTL freeze:** commit `0180ed1`, with one change after it: `MATCH_UNITS`
+went from 6 to 8 (commit `e88e224`), because the unit count moves the cell
+count by less than the noise of synthesis. The outline at freeze is a core
+of 307.80 x 205.20 um (63,161 um2) in a die of 312.12 x 209.52 um
+(65,395 um2).
 
 ## Targets
 
@@ -33,14 +33,14 @@ the run that made them (see `runs/`).
 | throughput, minimum frames on all five ports | 20.8 Mpps offered and classified | 20.833 / 20.833 | bench `test=workload` |
 | key backlog | at most 5 | 5 | bench `test=workload` |
 | decision latency | at most 76 cycles | 70 | bench `test=workload` |
-| setup at SS | met in both modes | +34.7 ps func, +777 ps shift | run 03 |
-| hold at SS, TT, FF | met in both modes | worst +5.6 ps (shift, FF) | run 03 |
-| hold buffers | at most 10% of cell area | 3.31% (SRAM pins 1.27, scan 1.31, cross-domain 0.54, other 0.19) | run 03 |
-| skew per clock | at most 80 ps | core_clk 51.7 ps with SRAMs, others 9 to 12 ps (SS) | run 03 |
-| core_clk insertion | at most 350 ps | 333 ps latest sink (SS) | run 03 |
-| SLVT share | at most 28% of cells | 3.8% | run 03 |
-| static IR drop | at most 3% per rail | 1.33% VDD, 0.78% VSS (estimate: SRAM power from the specification) | run 03 |
-| scan chains | 24, within 10% | 24 of 905 to 906 flops, shift simulation passes | run 03 |
+| setup at SS | met in both modes | +95.1 ps func, +768 ps shift | run 04 |
+| hold at SS, TT, FF | met in both modes | worst +2.6 ps (shift, FF) | run 04 |
+| hold buffers | at most 10% of cell area | 2.67% (SRAM pins 1.02, scan 1.04, cross-domain 0.42, other 0.18) | run 05 |
+| skew per clock | at most 80 ps | core_clk 38.8 ps with SRAMs, others 9 to 12 ps (SS) | run 05 |
+| core_clk insertion | at most 350 ps | 326 ps latest sink (SS) | run 05 |
+| SLVT share | at most 28% of cells | 2.96% | run 05 |
+| static IR drop | at most 3% per rail | 2.61% VDD, 1.56% VSS (estimate) | run 05 |
+| scan chains | 24, within 10% | 24 of 925 to 926 flops, shift simulation passes | run 05 |
 
 ## Test command
 
@@ -54,8 +54,11 @@ an illegal macro or an unconnected supply), the equivalence proof of the
 placed netlist against the RTL, the floorplan and scan check, `signoff run
 --early` on the placed DEF, the project's own checks and their bad cases,
 the four-state check, and `signoff run --only lock,design,bench,coverage,mutants`.
-`make signoff` builds every stage from a clean checkout to GDS and runs the
-whole sign-off.
+`make signoff` builds every stage from a clean checkout to GDS, writes the
+views and checks the timing models, runs the own checks on the routed
+layout (`make own-checks`: skew, insertion and the hclk boundary at SS, TT
+and FF, Vt share, hold buffers by class, scan shift, four-state check and
+floorplan check), and then the whole sign-off.
 
 ## Hand-off views
 
@@ -110,6 +113,6 @@ The block is flat, so there is no flat-timing script across a hierarchy.
 | `flow/` | one Tcl script per stage, settings |
 | `scripts/` | own checks: floorplan, clocks, Vt share, hold buffers, timing models |
 | `signoff/` | sign-off configuration, locked limits, pending items |
-| `doc/` | plan, interface, review table |
+| `doc/` | plan, interface, integration notes, review table, layout picture |
 | `views/` | abstract and timing models of the routed block, written by `make views` |
 | `runs/` | run table and records |

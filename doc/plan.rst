@@ -752,7 +752,7 @@ every pin edge faces a channel.
   309.96, y 2.16 to 111.74).  The match array is 181 um wide at six and at
   eight units, because it holds two groups of four either way, so the
   buffer row keeps its place under it and the column keeps its width.  At
-  eight units units 6 and 7 fill the NE corner that was placed at six,
+  eight units, match units 6 and 7 fill the NE corner that was placed at six,
   and the column is the only placed region east of the row.  It also
   takes part of the counters that the egress and the buffer manager feed
   (run 04: 1,720 um2 of cells on its 5,479 um2, 340 of them egress).
@@ -859,7 +859,11 @@ Each root mux drives a tree of its own, built on the placed design.  The
 tree buffers (BUFx8, BUFx12 and BUFx16f) and the five root muxes are SLVT:
 with LVT cells the core_clk tree reached 340 ps at SS, and 300 ps with
 SLVT.  Nets above the leaves route on M6 and M7, and the tree is estimated
-on M5 wires.  The builder keeps skew within 60 ps.
+on M5 wires.  The builder keeps skew within 60 ps.  At eight units the
+latest core_clk sink arrives at 326 ps at SS on the final parasitics (run
+05), 24 ps under the limit of 350.  The farthest SRAMs, units 4 and 5 in
+the NE corner, stand where they stood at six units, and units 6 and 7 lie
+nearer the root below them, so the tree needed no new trunk.
 
 - SRAM clocks.  The SRAM clock pins are taken off before the tree is built,
   since the builder would balance them apart from their registers.  Each

@@ -10,11 +10,9 @@ and scan shift (``shift``).  The ports and registers are specified in
 *Collage-RXC interface*, and the design and its derivations in
 *Collage-RXC design plan*.
 
-Measured figures in these notes come from the runs named with each table
-(see the run records).  Run 04 is the whole sign-off of the eight-unit
-layout, and run 05 the layout with rows clear of the grid's macro halo,
-which is the one handed off.  Figures that rest on the SRAMs'
-typical-only views are marked as estimates.
+Measured figures in these notes come from run 06, the release run of
+release 1.0 (SIGNOFF PASS), unless a table names another.  Figures that
+rest on the SRAMs' typical-only views are marked as estimates.
 
 Outline
 -------
@@ -147,7 +145,7 @@ The mean arrival of a clock is the mean, over its rising-edge registers, of
 the arrival midway between early and late, with SRAMs and clock gates left
 out.  The port budgets count from it.
 
-.. list-table:: Mean clock arrival at the registers (ps), sign-off of run 04
+.. list-table:: Mean clock arrival at the registers (ps), sign-off of run 06
    :header-rows: 1
 
    * - clock
@@ -155,23 +153,23 @@ out.  The port budgets count from it.
      - TT
      - FF
    * - ``core_clk``
-     - 298.5
-     - 232.4
-     - 197.6
+     - 290.7
+     - 225.4
+     - 190.8
    * - ``hclk``
-     - 305.8
-     - 228.8
-     - 187.0
+     - 290.1
+     - 216.8
+     - 177.1
    * - ``rx10_clk``
-     - 190.2
-     - 141.5
-     - 115.3
+     - 184.7
+     - 140.0
+     - 116.8
    * - ``rxq_clk``
-     - 210.2
-     - 161.2
-     - 135.5
+     - 204.4
+     - 155.8
+     - 130.5
 
-.. list-table:: Clock figures, run 05 (own clock report on the final parasitics, and the flow's timing)
+.. list-table:: Clock figures, run 06 (own clock report on the final parasitics, and the flow's timing of the same layout)
    :header-rows: 1
 
    * - figure
@@ -308,7 +306,7 @@ of the supply on each rail, and the chip grid and package must keep within
 what remains of the chip budget.  We suggest reserving the full 3% for the
 block, because the measured drop is an estimate.
 
-.. list-table:: Power and IR drop, sign-off of run 04 (power) and run 05 (IR)
+.. list-table:: Power and IR drop, sign-off of run 06
    :header-rows: 1
 
    * - figure
@@ -322,7 +320,7 @@ block, because the measured drop is an estimate.
      - 1.56% (estimate)
    * - power at TT, function, sign-off workload
      -
-     - 117.5 mW (estimate)
+     - 117.7 mW (estimate)
    * - of which SRAMs
      -
      - 88.6 mW (estimate)
@@ -417,7 +415,7 @@ and a chain with an odd number of flops returns its input inverted.  The
 chain report of the run lists the length, latches and trees of each chain.
 In RTL simulation ``scan_out`` is tied low, and only the netlist shifts.
 
-.. list-table:: Scan chains, run 05
+.. list-table:: Scan chains, run 06
    :header-rows: 1
 
    * - figure
@@ -509,7 +507,7 @@ of its RVT cells only.  For gate-level simulation the LVT and SLVT names
 are mapped to the RVT ones, which have the same function, and the SRAMs
 take the models kept in the repository.
 
-.. list-table:: Hold buffers, run 05
+.. list-table:: Hold buffers, run 06
    :header-rows: 1
 
    * - class

@@ -76,3 +76,14 @@ cross-domain and functional repairs.
      - 15,795
      - 2.67% (1.02, 1.04, 0.42, 0.18)
      - `rows clear of the grid's macro halo <05-row-halo.rst>`_
+   * - 06
+     - ``79d53e6``
+     - whole sign-off from a clean checkout, SIGNOFF PASS
+     - +87.0
+     - 0
+     - +0.6 (shift, FF)
+     - none; 811 tracks over the derated capacity
+     - 0
+     - 15,795
+     - 2.67% (1.02, 1.04, 0.42, 0.18)
+     - `release 1.0 <06-release.rst>`_

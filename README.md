@@ -8,14 +8,18 @@ it to the DMA on a 128-bit AXI4-Stream. Rules, thresholds and counters sit
 behind AHB-Lite. The block is built flat in ASAP7 at 1.125 GHz: 87,600
 cells and 14 SRAMs, five functional clocks, modes `func` and `shift`.
 
-![Routed layout by unit](doc/layout.png)
+![Routed layout of release 1.0, cells coloured by unit](doc/layout.png)
 
-**Status: not signed off yet.** The whole sign-off of run 04 gave SIGNOFF
-OPEN with 27 checks passed and only the mutants open, at 25 of 30 with that
-commit's testbench. The testbench now catches 26 of 30 (bar 26) and 16 of
-20 in control logic (bar 14). The floorplan then changed once more for the
-IR drop (run 05), and the release run of this layout follows. Figures that
-rest on the SRAMs' typical-only views are estimates.
+**Status: signed off, release 1.0.** Release 1.0 is commit `79d53e6`. Its
+`make signoff`, run from a clean checkout with an empty build folder (run
+06), gave SIGNOFF PASS with 29 checks passed and 5 not applicable, and every
+own check passed on the same layout. Figures that rest on the SRAMs'
+typical-only views (SRAM pin timing, power, IR drop) are estimates, and the
+GDS holds the SRAMs as black boxes, because the kit has no layout for them.
+Thin spots: hold in shift at FF has 0.6 ps to spare, the mutants meet their
+bar of 26 of 30 exactly (the four survivors are listed in
+`signoff/pending`), and the IR peak is a cluster of SRAM clock buffers
+(run 05).
 
 **RTL freeze:** commit `0180ed1`, with one change after it: `MATCH_UNITS`
 went from 6 to 8 (commit `e88e224`), because the unit count moves the cell
@@ -25,22 +29,27 @@ of 307.80 x 205.20 um (63,161 um2) in a die of 312.12 x 209.52 um
 
 ## Targets
 
-SS is 0.63 V and 100 C, with 5% OCV and 3% setup uncertainty. Figures name
-the run that made them (see `runs/`).
+SS is 0.63 V and 100 C, with 5% OCV and 3% setup uncertainty. All figures
+come from run 06, the release run of commit `79d53e6` (see `runs/`).
 
-| target | limit | measured | run |
-|---|---|---|---|
-| throughput, minimum frames on all five ports | 20.8 Mpps offered and classified | 20.833 / 20.833 | bench `test=workload` |
-| key backlog | at most 5 | 5 | bench `test=workload` |
-| decision latency | at most 76 cycles | 70 | bench `test=workload` |
-| setup at SS | met in both modes | +95.1 ps func, +768 ps shift | run 04 |
-| hold at SS, TT, FF | met in both modes | worst +2.6 ps (shift, FF) | run 04 |
-| hold buffers | at most 10% of cell area | 2.67% (SRAM pins 1.02, scan 1.04, cross-domain 0.42, other 0.18) | run 05 |
-| skew per clock | at most 80 ps | core_clk 38.8 ps with SRAMs, others 9 to 12 ps (SS) | run 05 |
-| core_clk insertion | at most 350 ps | 326 ps latest sink (SS) | run 05 |
-| SLVT share | at most 28% of cells | 2.96% | run 05 |
-| static IR drop | at most 3% per rail | 2.61% VDD, 1.56% VSS (estimate) | run 05 |
-| scan chains | 24, within 10% | 24 of 925 to 926 flops, shift simulation passes | run 05 |
+| target | limit | measured |
+|---|---|---|
+| throughput, minimum frames on all five ports | 20.8 Mpps offered and classified | 20.833 / 20.833 |
+| key backlog | at most 5 | 5 |
+| decision latency | at most 76 cycles | 70 |
+| setup at SS | met in both modes | +87.0 ps func, +777 ps shift |
+| hold at SS, TT, FF | met in both modes | worst +0.6 ps (shift, FF), +7.1 ps in func |
+| hold buffers | at most 10% of cell area | 2.67% (SRAM pins 1.02, scan 1.04, cross-domain 0.42, other 0.18) |
+| skew per clock | at most 80 ps | core_clk 38.8 ps with SRAMs, others 9 to 12 ps (SS) |
+| core_clk insertion | at most 350 ps | 326 ps latest sink (SS) |
+| SLVT share | at most 28% of cells | 2.96% |
+| static IR drop | at most 3% per rail | 2.61% VDD, 1.56% VSS (estimate) |
+| scan chains | 24, within 10% | 24 of 925 to 926 flops, shift simulation passes |
+| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 16 of 20 |
+| timing models against the layout | within 3 ps | 24 arcs at each corner within 0.9 ps |
+
+The bench figures come from its `test=workload` run, and the hold buffers,
+skew, insertion, SLVT share and scan chains from the own checks.
 
 ## Test command
 

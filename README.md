@@ -10,6 +10,9 @@ cells and 14 SRAMs, five functional clocks, modes `func` and `shift`.
 
 ![Routed layout of release 1.0, cells coloured by unit](doc/layout.png)
 
+The picture is drawn by `make image-final` (`flow/image_final.py`) from the
+routed DEF of run 06 and copied to `doc/layout.png`.
+
 **Status: signed off, release 1.0.** Release 1.0 is commit `79d53e6`. Its
 `make signoff`, run from a clean checkout with an empty build folder (run
 06), gave SIGNOFF PASS with 29 checks passed and 5 not applicable, and every

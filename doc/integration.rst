@@ -183,10 +183,10 @@ out.  The port budgets count from it.
      - 18.5 ps (FF), 14.3 ps (TT), 8.7 ps (SS)
    * - worst setup slack between ``core_clk`` and ``hclk``
      -
-     - +94.3 ps at SS (a scan link into the hclk reset synchronizer), +268.6 ps on functional data
+     - +87.0 ps at SS in sign-off (a scan link into the hclk reset synchronizer), +268.6 ps on functional data in the flow's timing
    * - worst hold slack between ``core_clk`` and ``hclk``
      -
-     - +19.5 ps at FF (hclk to core_clk)
+     - +19.5 ps at FF in the flow's timing (hclk to core_clk)
 
 Port budgets
 ------------

@@ -19,6 +19,11 @@ export FLOW_HOOKS := tools/hooks
 # eqcheck proves the placed netlist against the RTL, with the stages and
 # hints of synthesis as guides.
 EQUIV = bash tools/equiv.sh
+EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
+
+# For an ECO, eqcheck compares the new synthesized netlist with the start's
+# and lists the registers that the change adds or alters.
+ECO_REGISTERS = bash tools/eco_registers.sh
 
 # LAYOUT CHECKS AND HAND-OFF VIEWS
 # The checks and the views read the layout tool's databases, so they run in

@@ -85,3 +85,48 @@ R2-1 to R2-5.  Bench runs are named by their ``+test`` argument.
      - medium
      - The hclk side sees the timer's reset state, ends open and new requests with ERROR and realigns the toggles.
      - ``test=reset_ptp``: request during the reset gets ERROR, the next one succeeds
+
+Review of the per-port priority ECO
+-----------------------------------
+
+The change request for ``PORT_PRIO`` (release 1.1) was reviewed in the same
+way before work on it began, by a reader who had the requirements, the
+request and release 1.0's description, plan and RTL.  The request was fixed
+for each finding.  The change itself is a set of patches in
+``eco/port_prio`` on release 1.0's sources, and the bench runs named here
+are those of the patched copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E-1
+     - The register was first placed at 0x014, the first address that the ``ahb`` run writes as unmapped and expects to read back as 0.  The run would read 0x1F07_7777 and fail, and every port would keep priority 7 for the rest of the run.
+     - high
+     - ``PORT_PRIO`` at 0x028, which is unmapped in release 1.0 and not probed by its bench.
+     - all twelve release runs on the patched copy, with additions only (ECO sign-off, bench check)
+   * - E-2
+     - A bound on added cells taken from the difference of two syntheses bounds nothing: synthesis moves about 2% (1,750 cells) on any text change, against a change of 100 to 200 cells, and the imported cones (whole read-mux bits, the priority select) bring more than the net difference.
+     - high
+     - Cells added are bounded by the cells of the imported cones in the new synthesized netlist plus a stated allowance for repair buffers.
+     - the ``cells_added`` goal of the ECO sign-off, derived in the ECO notes
+   * - E-3
+     - The write window was stated for "a frame that is completing", but the priority is taken at completion while a frame is in flight from its SFD: a write 4 us into an untagged 1,518-byte frame on a 1G port changes its priority.
+     - medium
+     - Priority taken at completion; frames in flight between the write's response and their completion may take either value, and the model marks them free.
+     - ``test=mixed`` (both seeds): three ``PORT_PRIO`` writes in traffic with the thresholds clear, free frames counted
+   * - E-4
+     - An access in the first cycle after a reset cannot reach the register: after a core reset the slave answers ERROR while the core is held, and after ``hresetn`` alone the slave takes no transfer for three hclk cycles and a read completes OKAY with 0.
+     - medium
+     - The outcomes are stated, and the test sweeps accesses from the first cycle to the first transfer taken.
+     - ``test=reset_core`` and ``test=reset_hclk``: the sweeps after each reset
+   * - E-5
+     - Release 1.0's record said only that its routed DEF equalled the run before, and routed databases are not committed, so "equal to release 1.0" had nothing to compare with.
+     - low
+     - The rebuilt routed DEF's sha256 is recorded from now on and compared with that of a clean build of the release sources.
+     - ECO run record (run 07)

@@ -39,15 +39,16 @@ $(BUILD)/stamps/%.sum: FORCE
 	@{ sha256sum $(INPUTS_$*); echo '$(WORDS_$*)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# Run one stage, keep its log, and record its wall time.
+# Run one stage, keep its log, and record its wall time. A third argument
+# names another build folder.
 define run_stage
-	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@mkdir -p $(or $(3),$(BUILD))/logs $(or $(3),$(BUILD))/reports
 	@echo "$(1): $(2)"
 	@start=$$(date +%s); \
-	if $(2) > $(BUILD)/logs/$(1).log 2>&1; then \
-	    echo "$(1) $$(( $$(date +%s) - start )) s" > $(BUILD)/reports/$(1)_runtime.rpt; \
+	if $(2) > $(or $(3),$(BUILD))/logs/$(1).log 2>&1; then \
+	    echo "$(1) $$(( $$(date +%s) - start )) s" > $(or $(3),$(BUILD))/reports/$(1)_runtime.rpt; \
 	else \
-	    tail -20 $(BUILD)/logs/$(1).log; echo "$(1) failed, see $(BUILD)/logs/$(1).log"; exit 1; \
+	    tail -20 $(or $(3),$(BUILD))/logs/$(1).log; echo "$(1) failed, see $(or $(3),$(BUILD))/logs/$(1).log"; exit 1; \
 	fi
 endef
 
@@ -196,13 +197,13 @@ CHECK_SPEF ?=
 .PHONY: clock-report-selftest vt-report-selftest hold-report-selftest scan-sim-selftest xcheck-selftest
 
 # Run a check script, which writes its own report, keep its log, and pass
-# on its exit status.
+# on its exit status. A third argument names another build folder.
 define run_check
-	@mkdir -p $(BUILD)/logs $(BUILD)/reports
-	@rm -f $(BUILD)/reports/$(1).rpt
-	@CHECK_REPORT=$(BUILD)/reports/$(1).rpt $(2) > $(BUILD)/logs/$(1).log 2>&1; status=$$?; \
-	if [ -f $(BUILD)/reports/$(1).rpt ]; then cat $(BUILD)/reports/$(1).rpt; fi; \
-	if [ $$status -ne 0 ]; then echo "$(1) failed, see $(BUILD)/logs/$(1).log"; fi; \
+	@mkdir -p $(or $(3),$(BUILD))/logs $(or $(3),$(BUILD))/reports
+	@rm -f $(or $(3),$(BUILD))/reports/$(1).rpt
+	@CHECK_REPORT=$(or $(3),$(BUILD))/reports/$(1).rpt $(2) > $(or $(3),$(BUILD))/logs/$(1).log 2>&1; status=$$?; \
+	if [ -f $(or $(3),$(BUILD))/reports/$(1).rpt ]; then cat $(or $(3),$(BUILD))/reports/$(1).rpt; fi; \
+	if [ $$status -ne 0 ]; then echo "$(1) failed, see $(or $(3),$(BUILD))/logs/$(1).log"; fi; \
 	exit $$status
 endef
 
@@ -239,14 +240,15 @@ CELL_MODELS := $(addprefix $(CELL_DIR)/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RV
 rvt_copy = sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(1) > $(2)
 
 # Run a simulation, keep its log, show the testbench's lines, and pass on the
-# exit status. A run that ends without its PASS line has failed.
+# exit status. A run that ends without its PASS line has failed. A third
+# argument names another build folder.
 define run_sim
-	@mkdir -p $(BUILD)/logs $(BUILD)/reports
-	@$(2) > $(BUILD)/logs/$(1).log 2>&1; status=$$?; \
-	grep -E '^(chain |FAIL |scan shift:|xcheck:)' $(BUILD)/logs/$(1).log > $(BUILD)/reports/$(1).rpt; \
-	cat $(BUILD)/reports/$(1).rpt; \
-	grep -qE ', PASS$$' $(BUILD)/reports/$(1).rpt || status=1; \
-	if [ $$status -ne 0 ]; then echo "$(1) failed, see $(BUILD)/logs/$(1).log"; fi; \
+	@mkdir -p $(or $(3),$(BUILD))/logs $(or $(3),$(BUILD))/reports
+	@$(2) > $(or $(3),$(BUILD))/logs/$(1).log 2>&1; status=$$?; \
+	grep -E '^(chain |FAIL |scan shift:|xcheck:)' $(or $(3),$(BUILD))/logs/$(1).log > $(or $(3),$(BUILD))/reports/$(1).rpt; \
+	cat $(or $(3),$(BUILD))/reports/$(1).rpt; \
+	grep -qE ', PASS$$' $(or $(3),$(BUILD))/reports/$(1).rpt || status=1; \
+	if [ $$status -ne 0 ]; then echo "$(1) failed, see $(or $(3),$(BUILD))/logs/$(1).log"; fi; \
 	exit $$status
 endef
 
@@ -343,6 +345,7 @@ own-checks: final
 SIGNOFF_FLAGS ?=
 signoff: final views check-views check-views-selftest own-checks
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
+	$(MAKE) eco-signoff
 
 # RTL and testbench checks of sign-off: design description, every bench run,
 # coverage and the mutants.
@@ -351,7 +354,160 @@ bench:
 
 # The flow through placement fails on an unconstrained endpoint, an SDC line
 # that matches nothing, an illegal macro or an unconnected supply.
-ci: place equiv check-floorplan early selftest xcheck bench
+ci: place equiv check-floorplan early selftest xcheck bench eco-bench
+
+# ECO: PER-PORT DEFAULT PRIORITY
+# Release 1.0's sources and scripts stay as they are, and the stages above
+# still rebuild its routed database. The change is a set of patches in
+# eco/port_prio that make applies, in name order, to a copy of the sources in
+# build/port_prio/src, from the project's root (patch -p1). The ECO stages
+# then start from release 1.0's routed database.
+ECO := port_prio
+ECO_DIR := eco/$(ECO)
+ECO_BUILD := build/$(ECO)
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard $(ECO_DIR)/*.patch))
+ECO_COPIED := design.json $(DESIGN_FILES) $(SRAM_MODELS) $(wildcard model/*.sv) $(wildcard tb/*.sv) doc/interface.rst doc/plan.rst
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_CONFIG := signoff/rxc_$(ECO).toml
+ECO_VIEWS := $(ECO_BUILD)/views
+ECO_SCAN_REPORT := $(ECO_BUILD)/reports/scan_chains.rpt
+
+.PHONY: eco eco-src eco-synth eco-registers eco-edit eco-route eco-final eco-bench eco-views eco-check-views eco-own-checks eco-signoff
+eco: eco-final
+eco-src: $(ECO_SRC)/.patched
+eco-synth: $(ECO_BUILD)/synth.v
+eco-registers: $(ECO_BUILD)/eco_registers.txt
+eco-edit: $(ECO_BUILD)/eco_repair.odb
+eco-route: $(ECO_BUILD)/final.def
+eco-final: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.png
+
+INPUTS_eco_src = $(ECO_COPIED) $(ECO_PATCHES)
+WORDS_eco_src = $(ECO_PATCHES)
+$(ECO_SRC)/.patched: $(BUILD)/stamps/eco_src.sum
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	@cp --parents $(ECO_COPIED) $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	    patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@touch $@
+	@echo "eco-src: $(words $(ECO_PATCHES)) patches applied in $(ECO_SRC)"
+
+# The patched copy is synthesized by the release's script and constraints.
+INPUTS_eco_synth = $(ECO_SRC)/.patched $(ECO_RTL) $(FLOW_SDC) tools/synth.tcl
+WORDS_eco_synth = $(WORDS_synth)
+$(BUILD)/stamps/eco_synth.sum: $(ECO_SRC)/.patched
+$(ECO_BUILD)/synth.v: $(BUILD)/stamps/eco_synth.sum
+	$(call run_stage,synth,env RTL_FILES="$(ECO_RTL)" NETLIST=$@ BUILD_DIR=$(ECO_BUILD) $(SYNTH),$(ECO_BUILD))
+
+# Registers that the change adds or whose next state it changes, found by
+# equivalence of the new synthesized netlist with release 1.0's.
+INPUTS_eco_registers = $(ECO_BUILD)/synth.v $(BUILD)/synth.v tools/eco_registers.sh tools/eco_cut.py
+WORDS_eco_registers = $(EQUIV_VERSION)
+$(BUILD)/stamps/eco_registers.sum: $(ECO_BUILD)/synth.v $(BUILD)/synth.v
+$(ECO_BUILD)/eco_registers.txt: $(BUILD)/stamps/eco_registers.sum
+	$(call run_stage,eco_registers,$(ECO_REGISTERS) $(ECO_BUILD)/synth.v $(BUILD)/synth.v $@,$(ECO_BUILD))
+
+# The changed cones go into release 1.0's routed database, the new cells are
+# placed and routed globally, and hold and setup are repaired where the
+# change needs it.
+ECO_ENV = ECO_BUILD=$(ECO_BUILD) ECO_NETLIST=$(ECO_BUILD)/synth.v ECO_REGISTERS=$(ECO_BUILD)/eco_registers.txt
+INPUTS_eco_edit = $(BUILD)/final.odb $(ECO_BUILD)/synth.v $(ECO_BUILD)/eco_registers.txt $(FLOW_SDC) flow/settings.tcl flow/timing_reports.tcl $(ECO_DIR)/netlist.tcl $(ECO_DIR)/edit.tcl
+WORDS_eco_edit = $(WORDS_floorplan)
+$(BUILD)/stamps/eco_edit.sum: $(BUILD)/final.odb $(ECO_BUILD)/synth.v $(ECO_BUILD)/eco_registers.txt
+$(ECO_BUILD)/eco_import.odb $(ECO_BUILD)/eco_place.odb $(ECO_BUILD)/eco_repair.odb &: $(BUILD)/stamps/eco_edit.sum
+	$(call run_stage,eco_edit,$(ECO_ENV) $(PNR) $(ECO_DIR)/edit.tcl,$(ECO_BUILD))
+
+INPUTS_eco_route = $(ECO_BUILD)/eco_repair.odb $(FLOW_SDC) flow/settings.tcl flow/timing_reports.tcl $(ECO_DIR)/route.tcl $(wildcard $(FLOW_HOOKS)/route.tcl)
+WORDS_eco_route = $(WORDS_floorplan)
+$(BUILD)/stamps/eco_route.sum: $(ECO_BUILD)/eco_repair.odb
+$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final.spef &: $(BUILD)/stamps/eco_route.sum
+	$(call run_stage,eco_route,$(ECO_ENV) $(PNR) $(ECO_DIR)/route.tcl,$(ECO_BUILD))
+
+INPUTS_eco_gds = $(ECO_BUILD)/final.def flow/gds.py
+WORDS_eco_gds = $(WORDS_gds)
+$(BUILD)/stamps/eco_gds.sum: $(ECO_BUILD)/final.def
+$(ECO_BUILD)/final.gds: $(BUILD)/stamps/eco_gds.sum
+	$(call run_stage,gds,klayout -zz -rd routed_def=$(ECO_BUILD)/final.def -rd stream=$@ -rd top=$(TOP) -r flow/gds.py,$(ECO_BUILD))
+
+$(ECO_BUILD)/final.png: $(ECO_BUILD)/final.def flow/image_final.py
+	@mkdir -p $(ECO_BUILD)/logs
+	klayout -zz -rd routed_def=$< -rd image=$@ -r flow/image_final.py > $(ECO_BUILD)/logs/image_final.log 2>&1
+
+# ECO HAND-OFF VIEWS
+# As release 1.0's, from the ECO layout. The abstract and the two timing
+# models are committed in eco/port_prio/views.
+ECO_VIEW_FILES := $(addprefix $(ECO_VIEWS)/$(TOP),.gds .lef _ss.lib _ff.lib .v .spef _func.sdc _shift.sdc) \
+    $(ECO_VIEWS)/hold_buffers.rpt
+eco-views: $(ECO_VIEW_FILES)
+
+$(ECO_VIEWS)/$(TOP).gds: $(ECO_BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_VIEWS)/$(TOP).lef: $(ECO_BUILD)/final.odb flow/settings.tcl flow/abstract.tcl
+	@mkdir -p $(@D)
+	$(call run_stage,views_lef,BUILD_DIR=$(ECO_BUILD) VIEW_OUTPUT=$@ $(PNR_CHECK) flow/abstract.tcl,$(ECO_BUILD))
+
+$(ECO_VIEWS)/$(TOP)_%.sdc: constraints/%.sdc $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.spef flow/settings.tcl flow/handoff_sdc.tcl
+	@mkdir -p $(@D)
+	$(call run_stage,views_sdc_$*,BUILD_DIR=$(ECO_BUILD) VIEW_SDC=$< VIEW_OUTPUT=$@ $(PNR_CHECK) flow/handoff_sdc.tcl,$(ECO_BUILD))
+
+$(ECO_VIEWS)/$(TOP)_%.lib: $(ECO_VIEWS)/$(TOP)_func.sdc $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.spef flow/settings.tcl flow/timing_model.tcl
+	@mkdir -p $(@D)
+	$(call run_stage,views_model_$*,BUILD_DIR=$(ECO_BUILD) VIEW_CORNER=$* VIEW_SDC=$< VIEW_OUTPUT=$@ $(PNR_CHECK) flow/timing_model.tcl,$(ECO_BUILD))
+
+$(ECO_VIEWS)/$(TOP).v: $(ECO_BUILD)/final.v
+	@mkdir -p $(@D)
+	{ echo '// Generated by make eco-views: routed netlist of $(TOP) after the per-port priority ECO, fillers left out.'; cat $<; } > $@.new
+	mv $@.new $@
+
+$(ECO_VIEWS)/$(TOP).spef: $(ECO_BUILD)/final.spef
+	@mkdir -p $(@D)
+	{ echo '// Generated by make eco-views: parasitics of $(TOP) extracted from the ECO layout.'; cat $<; } > $@.new
+	mv $@.new $@
+
+$(ECO_VIEWS)/hold_buffers.rpt: $(ECO_BUILD)/final.odb scripts/hold_buffers.tcl
+	$(call run_check,hold_buffers,CHECK_DB=$< HOLD_DETAIL=$(ECO_BUILD)/reports/hold_buffers_detail.rpt $(PNR_CHECK) scripts/hold_buffers.tcl,$(ECO_BUILD))
+	@mkdir -p $(@D)
+	cp $(ECO_BUILD)/reports/hold_buffers.rpt $@
+
+ECO_VIEW_CHECK = CHECK_DB=$(ECO_BUILD)/final.odb CHECK_SPEF=$(ECO_BUILD)/final.spef $(PNR_CHECK) scripts/check_views.tcl
+eco-check-views: $(ECO_VIEWS)/$(TOP)_ss.lib $(ECO_VIEWS)/$(TOP)_ff.lib
+	$(call run_check,check_views_SS,CHECK_CORNER=SS CHECK_LIBERTY=$(ECO_VIEWS)/$(TOP)_ss.lib $(ECO_VIEW_CHECK),$(ECO_BUILD))
+	$(call run_check,check_views_FF,CHECK_CORNER=FF CHECK_LIBERTY=$(ECO_VIEWS)/$(TOP)_ff.lib $(ECO_VIEW_CHECK),$(ECO_BUILD))
+	@mkdir -p $(ECO_BUILD)/selftest
+	@if CHECK_CORNER=FF CHECK_LIBERTY=$(ECO_VIEWS)/$(TOP)_ss.lib $(ECO_VIEW_CHECK) > $(ECO_BUILD)/selftest/views_corner.log 2>&1; then \
+	    echo "views_corner: the SS model passed against FF timing of the ECO layout"; exit 1; \
+	fi
+	@echo "views_corner: the SS model fails against FF timing of the ECO layout, as expected"
+
+# OWN CHECKS ON THE ECO LAYOUT
+# The same scripts as on release 1.0's layout. The scan shift reads the
+# chain report that the ECO writes, and the four-state check runs the
+# patched copy's testbench.
+eco-own-checks: eco-final
+	$(call run_check,clock_report_SS,CHECK_DB=$(ECO_BUILD)/final.odb CHECK_SPEF=$(ECO_BUILD)/final.spef CHECK_CORNER=SS $(PNR_CHECK) scripts/clock_report.tcl,$(ECO_BUILD))
+	$(call run_check,clock_report_TT,CHECK_DB=$(ECO_BUILD)/final.odb CHECK_SPEF=$(ECO_BUILD)/final.spef CHECK_CORNER=TT $(PNR_CHECK) scripts/clock_report.tcl,$(ECO_BUILD))
+	$(call run_check,clock_report_FF,CHECK_DB=$(ECO_BUILD)/final.odb CHECK_SPEF=$(ECO_BUILD)/final.spef CHECK_CORNER=FF $(PNR_CHECK) scripts/clock_report.tcl,$(ECO_BUILD))
+	$(call run_check,vt_report,CHECK_DB=$(ECO_BUILD)/final.odb $(PNR_CHECK) scripts/vt_report.tcl,$(ECO_BUILD))
+	$(call run_check,hold_buffers,CHECK_DB=$(ECO_BUILD)/final.odb HOLD_DETAIL=$(ECO_BUILD)/reports/hold_buffers_detail.rpt $(PNR_CHECK) scripts/hold_buffers.tcl,$(ECO_BUILD))
+	@mkdir -p $(ECO_BUILD)/checks
+	@$(call rvt_copy,$(ECO_BUILD)/final.v,$(ECO_BUILD)/checks/scan_netlist.v)
+	@printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(ECO_BUILD)/checks/scan_netlist.v tb/rxc_scan_tb.sv > $(ECO_BUILD)/checks/scan_sim.f
+	$(call run_sim,scan_sim,$(call simulate_netlist,$(ECO_BUILD)/checks/scan_sim.f,rxc_scan_tb) +chain_report=$(ECO_SCAN_REPORT),$(ECO_BUILD))
+	@$(call rvt_copy,$(ECO_BUILD)/final.v,$(ECO_BUILD)/checks/xcheck_netlist.v)
+	@printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(ECO_BUILD)/checks/xcheck_netlist.v $(ECO_SRC)/tb/rxc_xcheck_tb.sv > $(ECO_BUILD)/checks/xcheck.f
+	$(call run_sim,xcheck,$(call simulate_netlist,$(ECO_BUILD)/checks/xcheck.f,rxc_xcheck_tb),$(ECO_BUILD))
+	CHECK_DEF=$(ECO_BUILD)/final.def CHECK_SETTINGS=flow/settings.tcl openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# RTL and testbench checks of the patched copy.
+eco-bench: eco-src
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(ECO_BUILD)/signoff_bench
+
+eco-signoff: eco-final eco-views eco-check-views eco-own-checks
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf $(BUILD)

@@ -431,9 +431,13 @@ $(BUILD)/stamps/eco_gds.sum: $(ECO_BUILD)/final.def
 $(ECO_BUILD)/final.gds: $(BUILD)/stamps/eco_gds.sum
 	$(call run_stage,gds,klayout -zz -rd routed_def=$(ECO_BUILD)/final.def -rd stream=$@ -rd top=$(TOP) -r flow/gds.py,$(ECO_BUILD))
 
-$(ECO_BUILD)/final.png: $(ECO_BUILD)/final.def flow/image_final.py
+# The picture marks the cells that release 1.0's layout lacks, fillers aside.
+$(ECO_BUILD)/final.png: $(ECO_BUILD)/final.def $(BUILD)/final.def flow/image_final.py
 	@mkdir -p $(ECO_BUILD)/logs
-	klayout -zz -rd routed_def=$< -rd image=$@ -r flow/image_final.py > $(ECO_BUILD)/logs/image_final.log 2>&1
+	@awk '/^COMPONENTS/{on=1; next} /^END COMPONENTS/{on=0} on && $$1 == "-" && $$3 !~ /^FILLER/ {gsub(/\\/, "", $$2); print $$2}' $(BUILD)/final.def | sort > $(ECO_BUILD)/start_cells.txt
+	@awk '/^COMPONENTS/{on=1; next} /^END COMPONENTS/{on=0} on && $$1 == "-" && $$3 !~ /^FILLER/ {gsub(/\\/, "", $$2); print $$2}' $(ECO_BUILD)/final.def | sort > $(ECO_BUILD)/eco_cells.txt
+	@comm -13 $(ECO_BUILD)/start_cells.txt $(ECO_BUILD)/eco_cells.txt > $(ECO_BUILD)/new_cells.txt
+	klayout -zz -rd routed_def=$< -rd image=$@ -rd marked=$(ECO_BUILD)/new_cells.txt -r flow/image_final.py > $(ECO_BUILD)/logs/image_final.log 2>&1
 
 # ECO HAND-OFF VIEWS
 # As release 1.0's, from the ECO layout. The abstract and the two timing

@@ -225,6 +225,15 @@ for _ in range(8):
 for name in candidates:
     unit_of[name] = other
 
+# MARKED CELLS
+# With -rd marked=FILE, the cells that the file names, one to a line, are
+# drawn over the others in red, each grown by a micron so that a single
+# cell shows. An ECO marks its new cells so.
+marked_names = []
+if "marked" in globals():
+    with open(marked) as listing:
+        marked_names = [line.strip() for line in listing if line.strip() in instances]
+
 # LAYOUT
 layout = pya.Layout()
 layout.dbu = 1.0 / units_per_micron
@@ -240,6 +249,9 @@ macro_text_layer = layout.layer(105, 0)
 counts = collections.Counter(unit_of.values())
 for name, unit in unit_of.items():
     top.shapes(cell_layers[unit]).insert(outline(name))
+marked_layer = layout.layer(106, 0)
+for name in marked_names:
+    top.shapes(marked_layer).insert(outline(name).enlarged(units_per_micron, units_per_micron))
 top.shapes(die_layer).insert(die)
 for box in placement_blockages:
     top.shapes(blockage_layer).insert(box)
@@ -372,7 +384,8 @@ for index, (group, text, _, _) in enumerate(units):
     y -= row
 
 y -= row / 2
-for layer, text in ((macro_layer, "SRAM macro"), (blockage_layer, "placement blockage")):
+marks = [(marked_layer, f"ECO cell ({len(marked_names)})")] if marked_names else []
+for layer, text in marks + [(macro_layer, "SRAM macro"), (blockage_layer, "placement blockage")]:
     top.shapes(layer).insert(swatch.moved(round(x), round(y - swatch.height() / 2)))
     label(text, x + 20 * pixel, y, 11, align=pya.HAlign.HAlignLeft)
     y -= row
@@ -412,6 +425,7 @@ def show(layer, fill, frame, pattern=0, width=1):
 for layer, (_, _, _, colour) in zip(cell_layers, units):
     show(layer, colour, colour, width=0)
 show(blockage_layer, 0x707070, 0x707070, pattern=4)
+show(marked_layer, 0xe31a1c, 0xe31a1c, width=0)
 show(macro_layer, 0xe4e4e4, 0x404040, width=2)
 show(pin_layer, 0x202020, 0x202020)
 show(die_layer, 0xffffff, 0x404040, pattern=1)

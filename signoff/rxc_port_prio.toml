@@ -50,25 +50,29 @@ figure = "cells_removed"
 max = 247
 
 # Cells added: the imported cones hold 444 gates and the 20 new flops
-# (464). On top, repair may add up to one cell for every four imported
-# gates (111), for the buffering of cone wires whose gates found free sites
-# up to 23 um from their sources, and one hold buffer for each of the 83
-# register pins whose nets the ECO rewires (23 changed D pins, 20 new D
-# pins, 40 SI pins of the new scan links): 464 + 111 + 83 = 658.
+# (464). On top come five branch buffers, one for each start net that the
+# cones read and that also reaches an output port (pause_req), so that the
+# port's timing stays as it was. Repair may add up to one cell for every
+# four imported gates (111), for the buffering of cone wires whose gates
+# found free sites up to 23 um from their sources, and one hold buffer for
+# each of the 83 register pins whose nets the ECO rewires (23 changed D
+# pins, 20 new D pins, 40 SI pins of the new scan links):
+# 464 + 5 + 111 + 83 = 663.
 [[goal]]
 figure = "cells_added"
-max = 658
+max = 663
 
-# Rerouted nets: the change alters the pins of 1,011 nets (the cones'
-# nets, the start nets that they read, the old D nets, the clock leaf and
-# scan enable nets that the new flops join and the scan links), counted
-# from the netlists before any placement or routing. The global router
-# reroutes the nets around each congested gcell that a changed net crosses,
-# and the detailed router rips up neighbours in every window that it
-# repairs, so three neighbours are allowed for each changed net.
+# Rerouted nets: the change alters the pins of 1,041 nets (the cones' nets,
+# the start nets that they read, the port branches, the old D nets, the
+# clock leaf and scan enable nets that the new flops join and the scan
+# links), counted from the netlists before any placement or routing. The
+# global router reroutes the nets around each congested gcell that a
+# changed net crosses, and the detailed router rips up neighbours in every
+# window that it repairs, so three neighbours are allowed for each changed
+# net.
 [[goal]]
 figure = "nets_rerouted"
-max = 4044
+max = 4164
 
 # HAND-OFF VIEWS
 # make eco-views writes them from the ECO layout into build/port_prio/views,

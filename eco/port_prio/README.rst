@@ -46,12 +46,16 @@ Stages
 - **Edit** (``edit.tcl``).  The fan-in cone of each of the 43 registers is
   copied from the new netlist into the database, up to registers, macros
   and ports of the start, whose names match.  Gate and net names do not
-  match, so every cone gate is new, named ``eco_`` in its unit.  The
-  changed registers take their new D nets, and the gates of the old cones
-  that then drive nothing are swept, back to the registers.  Each new flop
+  match, so every cone gate is new, named ``eco_`` in its unit.  A start
+  net that the cones read and that also reaches an output port through
+  repeaters gives them a branch buffer beside its driver, so that the
+  port's timing does not change; five ``pause_req`` nets do.  The changed
+  registers take their new D nets, and the gates of the old cones that
+  then drive nothing are swept, back to the registers.  Each new flop
   becomes its scan twin, joins the leaf clock net and scan enable net of
-  the nearest core_clk flop, and goes into the chain link between two
-  core_clk flops that costs the least wire, so no lockup latch is needed.
+  the nearest core_clk flop whose leaf has no new flop yet, and goes into
+  the chain link between two core_clk flops that costs the least wire, so
+  no lockup latch is needed.
   New cells start at the mean of the pins that they join and are legalized
   with every start cell locked.
 - **Repair.**  Every net is routed globally, as the flow does before
@@ -76,21 +80,22 @@ The ECO's own targets stand in its sign-off configuration as goals.
 - **No start cell moves** (``cells_moved`` at most 0).
 - **Cells removed** at most 247, the gates that the sweep finds in the old
   cones.
-- **Cells added** at most 658.  The imported cones hold 444 gates and 20
-  flops.  The allowance is 111 cells for setup buffering, one for every
-  four imported gates, because the free sites near the register file are
-  few and cone gates were legalized up to 23 um from where they started.
-  A further 83 are for hold, one buffer for each rewired register pin.
-  The release's repair put about 0.2 hold buffers on each register input,
-  so one per pin is five times its rate.
-- **Rerouted nets** at most 4,044.  The change alters the pins of 1,011
-  nets: the cones' own nets, the start nets that they read, the old D nets,
-  the clock leaf and scan enable nets that the new flops join, and the scan
-  links.  The import step counts them before anything is placed or routed.
-  The global router reroutes the nets around each congested gcell that a
-  changed net crosses, and the detailed router rips up neighbours in each
-  window that it repairs, so three neighbours are allowed for each changed
-  net.
+- **Cells added** at most 663.  The imported cones hold 444 gates and 20
+  flops.  Five branch buffers come with them (see Edit).  The allowance is
+  111 cells for setup buffering, one for every four imported gates,
+  because the free sites near the register file are few and cone gates
+  were legalized up to 23 um from where they started.  A further 83 are
+  for hold, one buffer for each rewired register pin.  The release's repair
+  put about 0.2 hold buffers on each register input, so one per pin is
+  five times its rate.
+- **Rerouted nets** at most 4,164.  The change alters the pins of 1,041
+  nets: the cones' own nets, the start nets that they read, the branches,
+  the old D nets, the clock leaf and scan enable nets that the new flops
+  join, and the scan links.  The import step counts them before anything
+  is placed or routed.  The global router reroutes the nets around each
+  congested gcell that a changed net crosses, and the detailed router rips
+  up neighbours in each window that it repairs, so three neighbours are
+  allowed for each changed net.
 
 A difference of two synthesized cell counts is not used as a bound, since
 synthesis moves about 2% on any text change.

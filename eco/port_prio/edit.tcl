@@ -191,8 +191,53 @@ proc start_net {net} {
     if {[$iterm getNet] eq "NULL"} {
         $iterm connect [odb::dbNet_create $block "eco_[$inst getId]_$pin"]
     }
-    return [touch [set eco_nets($net) [$iterm getNet]]]
+    set start [$iterm getNet]
+    if {[reaches_output $start]} {
+        return [touch [set eco_nets($net) [port_branch $inst $start]]]
+    }
+    return [touch [set eco_nets($net) $start]]
 }
+
+# A start net that reaches an output port, through repeaters, gives the
+# cones a branch of their own: a buffer beside its driver. Run 07's first
+# layout hung the read cone straight on pause_req's flop and moved that
+# port's clock-to-output by up to 74 ps at SS.
+proc reaches_output {net} {
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                return 1
+            }
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
+                set output [$inst findITerm Y]
+                if {[$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    return 0
+}
+
+proc port_branch {driver net} {
+    global block db port_buffers is_branch
+    regexp {^(.*\.)?[^.]+$} [$driver getName] -> path
+    set name "${path}eco_branch_[llength $port_buffers]"
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] $name]
+    [$buffer findITerm A] connect [touch $net]
+    set branch [odb::dbNet_create $block "${name}_y"]
+    [$buffer findITerm Y] connect $branch
+    lappend port_buffers $buffer
+    set is_branch($buffer) [$driver getLocation]
+    return $branch
+}
+set port_buffers {}
 
 # IMPORT
 # Cone cells get new names beside the unit they serve, and every net that a
@@ -276,11 +321,12 @@ while {[llength $old_nets]} {
     odb::dbNet_destroy $net
     lappend old_nets {*}$inputs
 }
-puts "eco: [llength $new_cells] cells imported, [llength $new_flops] flops added, [llength $removed] cells swept"
+puts "eco: [llength $new_cells] cells imported, [llength $port_buffers] port branches, [llength $new_flops] flops added, [llength $removed] cells swept"
 set out [open $reports/eco_cells.rpt w]
 puts $out "changed registers  [llength $changed]"
 puts $out "added registers    [llength $added]"
 puts $out "cone cells         [llength $cone]"
+puts $out "port branches      [llength $port_buffers]"
 puts $out "cells swept        [llength $removed]"
 foreach cell $removed {
     puts $out "swept [join $cell { }]"
@@ -316,7 +362,7 @@ proc clock_root {net} {
 # each a free site nearby.
 set core [$block getCoreArea]
 set middle [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
-set new_insts [concat $new_cells $new_flops]
+set new_insts [concat $new_cells $port_buffers $new_flops]
 foreach inst $new_insts {
     set is_new($inst) 1
 }
@@ -352,6 +398,9 @@ for {set round 0} {$round < 20} {incr round} {
             [expr {[::tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]]
     }
 }
+foreach buffer $port_buffers {
+    set place($buffer) $is_branch($buffer)
+}
 foreach inst $new_insts {
     lassign $place($inst) x y
     $inst setLocation [expr {int($x)}] [expr {int($y)}]
@@ -360,7 +409,10 @@ foreach inst $new_insts {
 
 # NEW FLOPS ON THE TREE
 # Each new flop joins the leaf net, and the scan enable net, of the nearest
-# start flop that shares its clock in the new netlist.
+# start flop that shares its clock in the new netlist. A leaf takes one new
+# flop at most: four on one leaf (run 07's first layout) made its registers
+# 5 ps late, among them core_clk registers at the hclk boundary.
+array set leaf_taken {}
 foreach flop $new_flops {
     set name [$flop getName]
     set clock [dict get $cell_pins($name) CLK]
@@ -371,6 +423,7 @@ foreach flop $new_flops {
         if {$pin ne "CLK" || [info exists created($cell)] || ![string match DFF* $cell_master($cell)]} continue
         set inst [find_inst $cell]
         if {$inst eq "NULL"} continue
+        if {[info exists leaf_taken([[$inst findITerm CLK] getNet])]} continue
         lassign [$inst getLocation] sink_x sink_y
         set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
         if {$distance < $best_distance} {
@@ -381,6 +434,7 @@ foreach flop $new_flops {
     if {$best eq ""} {
         error "no start flop shares the clock of $name"
     }
+    set leaf_taken([[$best findITerm CLK] getNet]) 1
     [$flop findITerm CLK] connect [touch [[$best findITerm CLK] getNet]]
     [$flop findITerm SE] connect [touch [[$best findITerm SE] getNet]]
     puts "eco: $name clocked beside [$best getName] ([clock_root [[$best findITerm CLK] getNet]])"

@@ -659,8 +659,9 @@ proc report_watched {file} {
 }
 
 # SETUP
-# Start cells and their nets outside the edit are held, so that setup repair
-# can size and buffer only what the change brought.
+# Start cells are held in size and place, so that setup repair can size and
+# buffer only what the change brought. Held in size alone, two start cells
+# next to resized new ones moved by a site (run 07).
 proc worst_setup {corner} {
     set worst 1e30
     foreach path [find_timing_paths -scenes $corner -path_delay max -group_path_count 1 -endpoint_path_count 1] {
@@ -695,6 +696,7 @@ if {$setup_before < 0} {
         set before_repair($inst) 1
     }
     hold_start_logic
+    hold_start_cells
     repair_timing -setup -setup_margin 0 -skip_cell_moves
     release_start_logic
     foreach inst [$block getInsts] {
@@ -702,7 +704,6 @@ if {$setup_before < 0} {
             set is_new($inst) 1
         }
     }
-    hold_start_cells
     detailed_placement
     release_start_cells
     global_route -end_incremental

@@ -87,3 +87,14 @@ cross-domain and functional repairs.
      - 15,795
      - 2.67% (1.02, 1.04, 0.42, 0.18)
      - `release 1.0 <06-release.rst>`_
+   * - 07
+     - ``e4d1f1e``, ECO on run 06's database
+     - ECO layout, sign-off stopped after 25 minutes
+     - +90.8 (flow)
+     - 0
+     - +7.4 (flow, FF)
+     - none; 97 gcell edges over the derated capacity after the incremental route
+     - not run
+     - 15,833
+     - 2.66% (1.02, 1.04, 0.42, 0.18)
+     - `first ECO layout <07-eco-first-layout.rst>`_

@@ -93,8 +93,9 @@ Fixes
 - Start cells are locked from before setup repair until the new cells are
   legal.
 
-A trial of the fixed scripts (commit ``ca26879``) gave no
-start cell moved or resized, 247 removed and 539 added, ``pause_req``
-arrivals at or below release 1.0's, and the hclk boundary at 12.4 ps (SS)
-and 19.7 ps (FF).  Run 08 is that layout, built and signed off from a
-clean checkout.
+A trial of the first two fixes (commit ``e50df18``) gave ``pause_req``
+arrivals at or below release 1.0's and the hclk boundary at 12.4 ps (SS)
+and 19.7 ps (FF).  With the lock added (commit ``ca26879``), a second trial
+had no start cell moved or resized, 247 removed and 539 added, against the
+DEFs of run 06 and the trial.  Run 08 is that layout, built and signed off
+from a clean checkout.

@@ -54,7 +54,10 @@ for round in 1 2 3 4 5 6 7 8 9 10; do
     cp report.json "round_$round.json"
     if [ $status -eq 0 ]; then
         echo "round $round: the rest is equivalent"
-        cat added.txt changed.txt > "$OLDPWD/$out"
+        # The rounds list registers in the order that eqcheck's threads
+        # find them; the edit takes them in name order, so that its result
+        # does not depend on that order.
+        { cat added.txt; LC_ALL=C sort changed.txt; } > "$OLDPWD/$out"
         echo "$(grep -c added "$OLDPWD/$out") added and $(grep -c changed "$OLDPWD/$out") changed registers"
         exit 0
     fi

@@ -144,15 +144,19 @@ puts "eco: [llength $changed] changed and [llength $added] new registers, [lleng
 
 # START NETS
 # A net that enters the cones comes from a register, a macro or a port of
-# the start. Registers of the new netlist keep their names there.
+# the start. Registers of the new netlist keep their names there. A new
+# flop's name keeps its bus index escaped, as the start's flops do: in the
+# DEF a bare index reads as a bus bit, and the name then no longer matches
+# the netlist's.
 set new_flops {}
 foreach register $added {
     if {![regexp {^DFF([HL])QNx([0-9])_(ASAP7_75t_[A-Z]+)$} $cell_master($register) -> edge drive flavour]} {
         error "new register $register is a $cell_master($register), which has no scan twin"
     }
-    set flop [odb::dbInst_create $block [$db findMaster SDF${edge}x${drive}_$flavour] $register]
+    set flop [odb::dbInst_create $block [$db findMaster SDF${edge}x${drive}_$flavour] [string map {[ \\[ ] \\]} $register]]
     lappend new_flops $flop
     set created($register) $flop
+    set register_of($flop) $register
 }
 
 proc touch {net} {
@@ -415,7 +419,7 @@ foreach inst $new_insts {
 array set leaf_taken {}
 foreach flop $new_flops {
     set name [$flop getName]
-    set clock [dict get $cell_pins($name) CLK]
+    set clock [dict get $cell_pins($register_of($flop)) CLK]
     lassign [$flop getLocation] x y
     set best ""
     set best_distance 1e30

@@ -692,6 +692,45 @@ proc release_start_logic {} {
     set held_touch {}
 }
 
+# DESIGN RULES
+# Cone gates that found free sites far from their sources hang long wires on
+# start drivers and on their own: the first ECO layouts broke the slew limit
+# on 24 pins at SS. As in the flow, design rules are repaired on global
+# routes before timing, here with start cells held in size and place and
+# the nets that the edit left alone held as they are. The margin covers
+# global routes reading lower than the extraction after detailed routing.
+set eco_slew_margin 10
+set held_nets {}
+foreach net [$block getNets] {
+    if {![info exists touched([$net getName])] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
+global_route -start_incremental
+foreach inst [$block getInsts] {
+    set before_rules($inst) 1
+}
+hold_start_logic
+hold_start_cells
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+release_start_logic
+set rule_cells 0
+foreach inst [$block getInsts] {
+    if {![info exists before_rules($inst)]} {
+        set is_new($inst) 1
+        incr rule_cells
+    }
+}
+detailed_placement
+release_start_cells
+global_route -end_incremental
+estimate_parasitics -global_routing
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+puts "eco: $rule_cells cells added by design-rule repair"
+
 set setup_before [worst_setup SS]
 puts "eco: worst setup at SS [format %.1f $setup_before] ps on global routes"
 if {$setup_before < 0} {

@@ -52,11 +52,12 @@ max = 247
 # Cells added: the imported cones hold 444 gates and the 20 new flops
 # (464). On top come five branch buffers, one for each start net that the
 # cones read and that also reaches an output port (pause_req), so that the
-# port's timing stays as it was. Repair may add up to one cell for every
-# four imported gates (111), for the buffering of cone wires whose gates
-# found free sites up to 23 um from their sources, and one hold buffer for
-# each of the 83 register pins whose nets the ECO rewires (23 changed D
-# pins, 20 new D pins, 40 SI pins of the new scan links):
+# port's timing stays as it was. Design-rule and setup repair may add up to
+# one cell for every four imported gates (111), for the buffering of cone
+# wires whose gates found free sites up to 23 um from their sources, and
+# one hold buffer for each of the 83 register pins whose nets the ECO
+# rewires (23 changed D pins, 20 new D pins, 40 SI pins of the new scan
+# links):
 # 464 + 5 + 111 + 83 = 663.
 [[goal]]
 figure = "cells_added"

@@ -42,7 +42,10 @@ Stages
   lists the registers whose next state differs, which are cut in turn,
   until the rest is proved equivalent.  The change adds 20 registers and
   changes 23: ``u_regs.stage_words[0]`` in the 20 bits that the new read
-  word uses, and ``u_frame_buffer.u_buffer_mgr.test_prio``.
+  word uses, and ``u_frame_buffer.u_buffer_mgr.test_prio``.  eqcheck's
+  threads find the differing registers in an order that varies from run
+  to run, so the list is written in name order; in the order found, two
+  builds of one commit gave two layouts.
 - **Edit** (``edit.tcl``).  The fan-in cone of each of the 43 registers is
   copied from the new netlist into the database, up to registers, macros
   and ports of the start, whose names match.  Gate and net names do not
@@ -55,13 +58,22 @@ Stages
   becomes its scan twin, joins the leaf clock net and scan enable net of
   the nearest core_clk flop whose leaf has no new flop yet, and goes into
   the chain link between two core_clk flops that costs the least wire, so
-  no lockup latch is needed.
+  no lockup latch is needed.  A new flop's name keeps its bus index
+  escaped (``u_regs.port_prio_level\[3\]$_DFFE_PP_``), as every flop of
+  the start does: written bare, the DEF reads the index as a bus bit, and
+  sign-off then found the 86 nets of the new flops without parasitics.
   New cells start at the mean of the pins that they join and are legalized
   with every start cell locked.
 - **Repair.**  Every net is routed globally, as the flow does before
-  detailed routing, and the changed nets incrementally.  Setup repair runs
-  only when an end misses, with every start cell held as dont_touch, so it
-  sizes and buffers new cells alone.  Hold buffers go only in front of the
+  detailed routing, and the changed nets incrementally.  Design rules are
+  repaired first, as in the flow: with every start cell held as
+  dont_touch and every net that the edit left alone held too, the repair
+  buffers and sizes on the changed nets alone, to 10% inside the slew and
+  capacitance limits, since global routes read lower than the extraction
+  after detailed routing.  Without it, cone gates legalized up to 23 um
+  from their sources left 24 pins over the slew limit at SS.  Setup repair
+  then runs only when an end misses, with every start cell held as
+  dont_touch, so it sizes and buffers new cells alone.  Hold buffers go only in front of the
   83 register pins whose nets the edit rewired (23 changed D pins, 20 new D
   pins and the 40 SI pins of the new scan links), up to 10 ps at SS, TT and
   FF, the margin that the flow keeps on global routes.
@@ -82,7 +94,8 @@ The ECO's own targets stand in its sign-off configuration as goals.
   cones.
 - **Cells added** at most 663.  The imported cones hold 444 gates and 20
   flops.  Five branch buffers come with them (see Edit).  The allowance is
-  111 cells for setup buffering, one for every four imported gates,
+  111 cells for design-rule and setup buffering, one for every four
+  imported gates,
   because the free sites near the register file are few and cone gates
   were legalized up to 23 um from where they started.  A further 83 are
   for hold, one buffer for each rewired register pin.  The release's repair

@@ -98,3 +98,14 @@ cross-domain and functional repairs.
      - 15,833
      - 2.66% (1.02, 1.04, 0.42, 0.18)
      - `first ECO layout <07-eco-first-layout.rst>`_
+   * - 08
+     - ``a32f6c0``
+     - whole sign-off from a clean checkout: release 1.0 SIGNOFF PASS, release 1.1 SIGNOFF FAIL (rebuilt, parasitics, electrical, power, ir)
+     - +73.5 (86 nets without parasitics)
+     - 0
+     - +1.1 (FF, same 86 nets)
+     - none
+     - 0
+     - 15,835
+     - 2.66% (1.02, 1.04, 0.42, 0.18)
+     - `first whole sign-off of release 1.1 <08-eco-signoff-names.rst>`_

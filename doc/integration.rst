@@ -523,6 +523,43 @@ take the models kept in the repository.
    * - total, limit 10%
      - 2.67%
 
+Release 1.1
+-----------
+
+Release 1.1 adds ``PORT_PRIO`` (0x028), a default priority for untagged
+frames on each port, as an ECO on release 1.0's routed layout.  For the
+chip, the block is otherwise the one that release 1.0 describes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.1 against release 1.0
+   * - outline, pins, pin order, layers
+     - unchanged (the sign-off's frozen check of run 09)
+   * - abstract LEF
+     - unchanged, byte for byte
+   * - clocks, resets, supplies, port budgets, SDC of each mode
+     - unchanged
+   * - register map
+     - ``PORT_PRIO`` at 0x028, in the patched copy of *Collage-RXC interface*
+   * - scan
+     - 24 chains of 925 to 946 flops; the twenty new flops are in chain 5
+   * - timing models
+     - rewritten from the ECO layout, in ``eco/port_prio/views``
+   * - power, sign-off of run 09 (estimate)
+     - 117.75 mW, against 117.67 mW
+   * - static IR drop, sign-off of run 09 (estimate)
+     - VDD 2.62%, VSS 1.57%, against 2.61% and 1.56%, at the same SRAM clock feed
+
+The ``pause_req`` nets feed both their ports and the register read cone.
+Each reaches the cone through a buffer of its own, so that the ports'
+arcs stay as they were.  The hclk boundary (``Clocks``) is 12.7 ps at SS
+and 19.9 ps at FF in release 1.1, against 8.7 and 18.5 ps in release
+1.0.  Both releases' views are built by make: ``make views`` for release
+1.0 into ``build/rxc/views`` and ``make eco-views`` for release 1.1 into
+``build/port_prio/views``.
+
 Estimates
 ---------
 

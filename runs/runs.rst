@@ -109,3 +109,14 @@ cross-domain and functional repairs.
      - 15,835
      - 2.66% (1.02, 1.04, 0.42, 0.18)
      - `first whole sign-off of release 1.1 <08-eco-signoff-names.rst>`_
+   * - 09
+     - ``8db86fd``
+     - whole sign-off from a clean checkout: release 1.0 SIGNOFF PASS, release 1.1 SIGNOFF PASS
+     - +77.4
+     - 0
+     - +1.5 (shift, FF)
+     - none
+     - 0
+     - 15,836
+     - 2.66% (1.02, 1.04, 0.42, 0.18)
+     - `release 1.1 <09-release-1.1.rst>`_

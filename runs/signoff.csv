@@ -20,3 +20,24 @@ rxc,setup_slack_ns,0.087009
 rxc,synth_cells,87582
 rxc,timed_endpoints,95197
 rxc,wire_length_um,978529
+rxc_port_prio,bench_classified_mpps,20.833
+rxc_port_prio,bench_cycles,26675
+rxc_port_prio,bench_decision_latency_max,70
+rxc_port_prio,bench_key_backlog_max,5
+rxc_port_prio,bench_key_wait_max,148
+rxc_port_prio,bench_offered_mpps,20.833
+rxc_port_prio,bench_window_end_ns,17585
+rxc_port_prio,bench_window_start_ns,7505
+rxc_port_prio,cell_area_um2,15836.5
+rxc_port_prio,core_area_um2,63160.6
+rxc_port_prio,die_area_um2,65395.4
+rxc_port_prio,excepted_endpoints,1927
+rxc_port_prio,exceptions,25
+rxc_port_prio,hold_slack_ns,0.00148
+rxc_port_prio,max_delays_ns,8.4445
+rxc_port_prio,period_ns,0.8889
+rxc_port_prio,power_mw,117.746
+rxc_port_prio,setup_slack_ns,0.077401
+rxc_port_prio,synth_cells,88043
+rxc_port_prio,timed_endpoints,95277
+rxc_port_prio,wire_length_um,1.00278e+06

@@ -8,51 +8,77 @@ it to the DMA on a 128-bit AXI4-Stream. Rules, thresholds and counters sit
 behind AHB-Lite. The block is built flat in ASAP7 at 1.125 GHz: 87,600
 cells and 14 SRAMs, five functional clocks, modes `func` and `shift`.
 
-![Routed layout of release 1.0, cells coloured by unit](doc/layout.png)
+![Routed layout of release 1.1, cells coloured by unit and the ECO's cells in red](eco/port_prio/layout.png)
 
-The picture is drawn by `make image-final` (`flow/image_final.py`) from the
-routed DEF of run 06 and copied to `doc/layout.png`.
+The picture is drawn by `make eco-final` (`flow/image_final.py`) from the
+routed DEF of run 09, with the 565 cells that release 1.0's layout lacks in
+red, and copied to `eco/port_prio/layout.png`. Release 1.0's picture, drawn
+the same way from run 06, is `doc/layout.png`.
 
-**Status: signed off, release 1.0.** Release 1.0 is commit `79d53e6`. Its
-`make signoff`, run from a clean checkout with an empty build folder (run
-06), gave SIGNOFF PASS with 29 checks passed and 5 not applicable, and every
-own check passed on the same layout. Figures that rest on the SRAMs'
-typical-only views (SRAM pin timing, power, IR drop) are estimates, and the
-GDS holds the SRAMs as black boxes, because the kit has no layout for them.
-Thin spots: hold in shift at FF has 0.6 ps to spare, the mutants meet their
-bar of 26 of 30 exactly (the four survivors are listed in
-`signoff/pending`), and the IR peak is a cluster of SRAM clock buffers
-(run 05).
+## Releases
+
+**Release 1.1: signed off.** Release 1.1 adds a default priority for
+untagged frames on each port (`PORT_PRIO` at 0x028). It is an ECO on
+release 1.0's routed database: the change is a set of patches in
+`eco/port_prio` that make applies to a copy of the sources, and scripted
+stages that import the changed logic into the routed layout with every
+start cell in place (see `eco/port_prio/README.rst`). Release 1.1 is commit
+`8db86fd`. Run 09 built both releases from a clean checkout with `make signoff`: release 1.0 SIGNOFF PASS (29 passed, 5 not applicable) and release 1.1 SIGNOFF PASS (30 passed, 4 not applicable). The ECO layout was built twice, in two checkouts, with the same routed DEF (sha256 `1a13c4786203...d8cd9909`). Run 08 had failed on three faults of the ECO stages, now fixed: see `runs/08-eco-signoff-names.rst`.
+
+**Release 1.0: signed off.** Release 1.0 is commit `79d53e6` (run 06,
+SIGNOFF PASS, 29 passed and 5 not applicable). Its sources and scripts are
+unchanged, and make rebuilds its routed DEF bit for bit (sha256
+`338c38ab194f...702804b`, runs 07 to 09), with every figure of
+`runs/signoff.csv` equal. Its sign-offs of runs 08 and 09 again gave SIGNOFF PASS.
+
+Figures that rest on the SRAMs' typical-only views (SRAM pin timing, power,
+IR drop) are estimates, and the GDS holds the SRAMs as black boxes, because
+the kit has no layout for them. Thin spots: hold in shift at FF has 0.6 ps
+to spare in release 1.0 and 1.5 ps in release 1.1, the mutants meet their bar of 26 of 30 exactly
+(the survivors are listed in `signoff/pending`), and the IR peak is a
+cluster of SRAM clock buffers (run 05).
 
 **RTL freeze:** commit `0180ed1`, with one change after it: `MATCH_UNITS`
 went from 6 to 8 (commit `e88e224`), because the unit count moves the cell
 count by less than the noise of synthesis. The outline at freeze is a core
 of 307.80 x 205.20 um (63,161 um2) in a die of 312.12 x 209.52 um
-(65,395 um2).
+(65,395 um2). Release 1.1 keeps it.
 
 ## Targets
 
-SS is 0.63 V and 100 C, with 5% OCV and 3% setup uncertainty. All figures
-come from run 06, the release run of commit `79d53e6` (see `runs/`).
+SS is 0.63 V and 100 C, with 5% OCV and 3% setup uncertainty. Release 1.0's
+figures come from run 06 and release 1.1's from run 09 (see `runs/`).
 
-| target | limit | measured |
-|---|---|---|
-| throughput, minimum frames on all five ports | 20.8 Mpps offered and classified | 20.833 / 20.833 |
-| key backlog | at most 5 | 5 |
-| decision latency | at most 76 cycles | 70 |
-| setup at SS | met in both modes | +87.0 ps func, +777 ps shift |
-| hold at SS, TT, FF | met in both modes | worst +0.6 ps (shift, FF), +7.1 ps in func |
-| hold buffers | at most 10% of cell area | 2.67% (SRAM pins 1.02, scan 1.04, cross-domain 0.42, other 0.18) |
-| skew per clock | at most 80 ps | core_clk 38.8 ps with SRAMs, others 9 to 12 ps (SS) |
-| core_clk insertion | at most 350 ps | 326 ps latest sink (SS) |
-| SLVT share | at most 28% of cells | 2.96% |
-| static IR drop | at most 3% per rail | 2.61% VDD, 1.56% VSS (estimate) |
-| scan chains | 24, within 10% | 24 of 925 to 926 flops, shift simulation passes |
-| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 16 of 20 |
-| timing models against the layout | within 3 ps | 24 arcs at each corner within 0.9 ps |
+| target | limit | release 1.0 | release 1.1 |
+|---|---|---|---|
+| throughput, minimum frames on all five ports | 20.8 Mpps offered and classified | 20.833 / 20.833 | 20.833 / 20.833 |
+| key backlog | at most 5 | 5 | 5 |
+| decision latency | at most 76 cycles | 70 | 70 |
+| setup at SS | met in both modes | +87.0 ps func, +777 ps shift | +77.4 ps func, +777 ps shift |
+| hold at SS, TT, FF | met in both modes | worst +0.6 ps (shift, FF), +7.1 ps in func | worst +1.5 ps (shift, FF), +6.3 ps in func |
+| hold buffers | at most 10% of cell area | 2.67% (SRAM pins 1.02, scan 1.04, cross-domain 0.42, other 0.18) | 2.66% (1.02, 1.04, 0.42, 0.18) |
+| skew per clock | at most 80 ps | core_clk 38.8 ps with SRAMs, others 9 to 12 ps (SS) | core_clk 39.9 ps, others 9 to 12 ps (SS) |
+| core_clk insertion | at most 350 ps | 326 ps latest sink (SS) | 328 ps (SS) |
+| SLVT share | at most 28% of cells | 2.96% | 2.96% |
+| static IR drop | at most 3% per rail | 2.61% VDD, 1.56% VSS (estimate) | 2.62% VDD, 1.57% VSS (estimate) |
+| scan chains | 24, within 10% | 24 of 925 to 926 flops, shift simulation passes | 24 of 925 to 946 flops, passes |
+| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 16 of 20 | 26 of 30, 16 of 20 (patched copy) |
+| timing models against the layout | within 3 ps | 24 arcs at each corner within 0.9 ps | within 0.4 ps |
 
 The bench figures come from its `test=workload` run, and the hold buffers,
 skew, insertion, SLVT share and scan chains from the own checks.
+
+The ECO's own targets stand as goals in `signoff/rxc_port_prio.toml`, each
+with its derivation in `eco/port_prio/README.rst`. The figures are the
+sign-off's frozen check against release 1.0's routed DEF, in run 09.
+
+| ECO target | bound | run 09 |
+|---|---|---|
+| start cells moved | 0 | 0 (none resized) |
+| cells removed (old cones swept) | at most 247 | 247 |
+| cells added | at most 663 (464 imported, 5 branches, 194 for repair) | 565 (464 imported, 5 branches, 96 for repair) |
+| nets rerouted | at most 4,164 (1,041 changed, three neighbours each) | 2,677 |
+| ports, pins, pin order, outline, placement, clock tree | unchanged, new flops excepted | 0 changes outside the excepted names |
 
 ## Test command
 
@@ -65,17 +91,25 @@ It runs `make ci`: synthesis through global placement and scan stitching
 an illegal macro or an unconnected supply), the equivalence proof of the
 placed netlist against the RTL, the floorplan and scan check, `signoff run
 --early` on the placed DEF, the project's own checks and their bad cases,
-the four-state check, and `signoff run --only lock,design,bench,coverage,mutants`.
+the four-state check, `signoff run --only lock,design,bench,coverage,mutants`,
+and for release 1.1 `signoff run --only lock,design,bench` on the patched
+copy (`make eco-bench`).
 `make signoff` builds every stage from a clean checkout to GDS, writes the
 views and checks the timing models, runs the own checks on the routed
 layout (`make own-checks`: skew, insertion and the hclk boundary at SS, TT
 and FF, Vt share, hold buffers by class, scan shift, four-state check and
-floorplan check), and then the whole sign-off.
+floorplan check), and then the whole sign-off of release 1.0. It then does
+the same for release 1.1 (`make eco-signoff`): the ECO stages on release
+1.0's routed database, the ECO's views and their check, the own checks on
+the ECO layout, and the whole sign-off with `signoff/rxc_port_prio.toml`,
+whose coverage and mutants run on the patched copy. `make eco` builds the
+ECO layout alone from release 1.0's database.
 
 ## Hand-off views
 
-`make views` writes the views of the block from the routed layout into
-`build/rxc/views/`.
+`make views` writes release 1.0's views from its routed layout into
+`build/rxc/views/`, and `make eco-views` writes release 1.1's from the ECO
+layout into `build/port_prio/views/`, with the same files.
 
 | view | file |
 |---|---|
@@ -86,10 +120,12 @@ floorplan check), and then the whole sign-off.
 | constraints of each mode | `rxc_top_func.sdc`, `rxc_top_shift.sdc` |
 | hold buffers by kind | `hold_buffers.rpt` |
 
-The abstract and the two models are committed in `views/`, and sign-off
-fails where they differ from the ones just built. After a routed run they
-are taken over with
-`cp build/rxc/views/rxc_top.lef build/rxc/views/rxc_top_*.lib views/`.
+The abstract and the two models are committed, release 1.0's in `views/`
+and release 1.1's in `eco/port_prio/views/`, and each sign-off fails where
+they differ from the ones just built. After a routed run they are taken
+over with `cp build/rxc/views/rxc_top.lef build/rxc/views/rxc_top_*.lib views/`,
+and after an ECO run with the same command from `build/port_prio/views`
+into `eco/port_prio/views/`. The two releases' abstracts are the same.
 
 Each model is written in a session that has only its own corner loaded,
 from the functional SDC without its driving cells. The reset inputs and
@@ -118,13 +154,14 @@ The block is flat, so there is no flat-timing script across a hierarchy.
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file |
+| `rtl/` | SystemVerilog, one module per file (release 1.0) |
 | `sim/` | simulation models of the three SRAM macros |
 | `model/`, `tb/` | reference model and top-level testbench |
 | `constraints/` | `func.sdc`, `shift.sdc` for sign-off, `flow.sdc` for the flow |
 | `flow/` | one Tcl script per stage, settings |
 | `scripts/` | own checks: floorplan, clocks, Vt share, hold buffers, timing models |
-| `signoff/` | sign-off configuration, locked limits, pending items |
+| `signoff/` | sign-off configurations (`rxc.toml` for release 1.0, `rxc_port_prio.toml` for release 1.1), locked limits, pending items |
 | `doc/` | plan, interface, integration notes, review table, layout picture |
-| `views/` | abstract and timing models of the routed block, written by `make views` |
+| `views/` | abstract and timing models of release 1.0, written by `make views` |
+| `eco/port_prio/` | release 1.1's ECO: patches, design description, layout stages, notes, views and picture |
 | `runs/` | run table and records |

@@ -228,7 +228,8 @@ for name in candidates:
 # MARKED CELLS
 # With -rd marked=FILE, the cells that the file names, one to a line, are
 # drawn over the others in red, each grown by a micron so that a single
-# cell shows. An ECO marks its new cells so.
+# cell shows. An ECO marks its new cells so, and -rd marked_label names
+# them in the key.
 marked_names = []
 if "marked" in globals():
     with open(marked) as listing:
@@ -384,7 +385,8 @@ for index, (group, text, _, _) in enumerate(units):
     y -= row
 
 y -= row / 2
-marks = [(marked_layer, f"ECO cell ({len(marked_names)})")] if marked_names else []
+marked_title = globals().get("marked_label", "ECO cell")
+marks = [(marked_layer, f"{marked_title} ({len(marked_names)})")] if marked_names else []
 for layer, text in marks + [(macro_layer, "SRAM macro"), (blockage_layer, "placement blockage")]:
     top.shapes(layer).insert(swatch.moved(round(x), round(y - swatch.height() / 2)))
     label(text, x + 20 * pixel, y, 11, align=pya.HAlign.HAlignLeft)

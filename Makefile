@@ -314,7 +314,7 @@ xcheck-selftest:
 check-views-selftest: $(VIEWS)/$(TOP)_ss.lib
 	$(call expect_failure,views_corner,CHECK_CORNER=FF CHECK_LIBERTY=$< $(VIEW_CHECK))
 
-selftest: check-floorplan-selftest clock-report-selftest vt-report-selftest hold-report-selftest scan-sim-selftest xcheck-selftest
+selftest: check-floorplan-selftest clock-report-selftest vt-report-selftest hold-report-selftest scan-sim-selftest xcheck-selftest spare-check-selftest
 
 # The placed netlist, with its scan chains, against the RTL in functional mode.
 equiv: $(BUILD)/place.v
@@ -610,6 +610,11 @@ spare-check-views: $(SPARE_VIEWS)/$(TOP)_ss.lib $(SPARE_VIEWS)/$(TOP)_ff.lib
 SPARE_CHECK_DEF ?= $(SPARE_BUILD)/final.def
 spare-check: $(SPARE_CHECK_DEF)
 	$(call run_check,spare_check,CHECK_DEF=$< CHECK_SETTINGS=flow/settings.tcl $(PNR_CHECK) scripts/check_spares.tcl,$(SPARE_BUILD))
+
+# The bad case, written by tests/cases/spare_reach/make_def.tcl, lacks a
+# group and has a spare output wired.
+spare-check-selftest:
+	$(call expect_failure,spare_reach,CHECK_DEF=tests/cases/spare_reach/bad.def CHECK_SETTINGS=flow/settings.tcl $(PNR_CHECK) scripts/check_spares.tcl)
 
 # OWN CHECKS ON THE RELEASE 1.2 LAYOUT
 # The chains are release 1.1's, so the scan shift reads its chain report.

@@ -397,10 +397,17 @@ rule scan_chains {
     set shortest [tcl::mathfunc::min {*}$lengths]
     set longest [tcl::mathfunc::max {*}$lengths]
     set total [tcl::mathop::+ {*}$lengths]
-    set scan_flops [llength [lsearch -all -regexp [lmap inst $cells {[$inst getMaster] getName}] {^SDF}]]
+
+    # Spare flops are tied off and stay out of the chains.
+    set scan_flops 0
+    set spare_flops 0
+    foreach inst $cells {
+        if {![string match SDF* [[$inst getMaster] getName]]} continue
+        if {[string match spare_* [$inst getName]]} { incr spare_flops } else { incr scan_flops }
+    }
     if {$total != $scan_flops} { error "chains hold $total of $scan_flops scan flops" }
     if {$longest > (1.0 + $scan_balance) * $shortest} { error "lengths from $shortest to $longest" }
-    format "%d chains of %d to %d flops, %d in all" $scan_chains $shortest $longest $total
+    format "%d chains of %d to %d flops, %d in all, %d spare flops left out" $scan_chains $shortest $longest $total $spare_flops
 }
 
 rule scan_clocks {

@@ -78,7 +78,7 @@ Findings
      - cause
      - fix
    * - ``rebuilt``: the clean build's ECO layout differed from the working checkout's
-     - eqcheck's four threads list the differing registers in an order that varies from run to run (``test_prio[1]`` came in round one here and in a later round before), and the edit took the registers in the order listed.  The set was the same, 20 added and 23 changed.
+     - the equivalence checker lists the differing registers in an order that varies from run to run (``test_prio[1]`` came in round one here and in a later round before), and the edit took the registers in the order listed.  The set was the same, 20 added and 23 changed.
      - the register list is written in name order (commit ``35f20f6``)
    * - ``parasitics``, ``power``, ``ir``: 86 nets without parasitics
      - the edit named the new flops ``u_regs.port_prio_level[9]$_DFFE_PP_``, with a bare index, where every start flop has it escaped.  The DEF then reads the index as a bus bit, and the sign-off's extraction and netlist no longer agree on the 86 nets that touch the new flops (20 clock leaves, scan links, D and QN nets).

@@ -42,10 +42,10 @@ Stages
   lists the registers whose next state differs, which are cut in turn,
   until the rest is proved equivalent.  The change adds 20 registers and
   changes 23: ``u_regs.stage_words[0]`` in the 20 bits that the new read
-  word uses, and ``u_frame_buffer.u_buffer_mgr.test_prio``.  eqcheck's
-  threads find the differing registers in an order that varies from run
-  to run, so the list is written in name order; in the order found, two
-  builds of one commit gave two layouts.
+  word uses, and ``u_frame_buffer.u_buffer_mgr.test_prio``.  The
+  equivalence checker does not find the differing registers in the same
+  order from run to run, so the list is written in name order.  Taken in
+  the order found, two builds of one commit gave two layouts.
 - **Edit** (``edit.tcl``).  The fan-in cone of each of the 43 registers is
   copied from the new netlist into the database, up to registers, macros
   and ports of the start, whose names match.  Gate and net names do not

@@ -130,3 +130,44 @@ are those of the patched copy.
      - low
      - The rebuilt routed DEF's sha256 is recorded from now on and compared with that of a clean build of the release sources.
      - ECO run record (run 07)
+
+Review of the spare-cell ECO
+----------------------------
+
+The change request for the spare-cell groups (release 1.2) was reviewed
+before work on it began, and the request was fixed for each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S-1
+     - The pin channels between the buffer banks are 10 um wide, 84 um deep and closed on three sides.  A regular 30 um grid gives one of the two channels no point, and dropping the points that fall on macros leaves a channel floor about 60 um from the nearest group.  Manhattan distance also passes a floor site 11 um from a group across the chain table, which blocks M1 to M4.
+     - high
+     - Grid points in macros, halos or the blockage move to the nearest free space that holds a group, groups are added at the farthest site until none is beyond reach, and distance is measured around macros and halos.
+     - the spare check's largest distance on the release 1.2 layout (run 10), and its bad case in the self-tests (``tests/cases/spare_reach``)
+   * - S-2
+     - The floorplan check counted every scan flop as a chain member, so tied-off spare flops would fail it on release 1.2.
+     - high
+     - The check leaves out ``spare_*`` flops and prints how many.  It still runs on releases 1.0 and 1.1, and its bad case still fails on the chains.
+     - the floorplan check on all three layouts (run 10) and its bad case in the self-tests
+   * - S-3
+     - The request sent a check that rejects the spares to the pending list with a 'tool:' reason, which would end in SIGNOFF OPEN, while a check that flags a spare may be right.
+     - high
+     - The structure, equivalence, RTL and LVS checks run on a first spare layout before the goals are fixed.  A spare that a check rejects rightly leaves the groups, and 'tool:' is kept for a shown fault of the command.
+     - the trial run of those checks in the release 1.2 record (run 10), and its sign-off
+   * - S-4
+     - Release 1.1 has 1.5 ps of hold in shift at FF and 6.3 ps in func at FF, and a rerouted neighbour can move that by a picosecond, with no repair allowed by the exact cell bound and the kept netlist.
+     - medium
+     - A hold buffer under the flow's names may go on a start path below margin, with an allowance in the cell bound and the rewired pins named in the frozen exceptions.
+     - the slack table by mode and corner in the release 1.2 record (run 10)
+   * - S-5
+     - Release 1.1's worst path (``select_record`` to ``test_queue_cells``, core_clk, +77.4 ps) was compared with release 1.0's worst path, an hclk scan link, so its loss read 9.6 ps where it was at least 24.4 ps.
+     - low
+     - The path's own slack on both layouts, with the difference traced.
+     - the release 1.2 record (run 10)

@@ -560,6 +560,115 @@ and 19.9 ps at FF in release 1.1, against 8.7 and 18.5 ps in release
 1.0 into ``build/rxc/views`` and ``make eco-views`` for release 1.1 into
 ``build/port_prio/views``.
 
+Release 1.2
+-----------
+
+Release 1.2 adds 68 groups of spare cells to release 1.1's routed layout,
+for fixes after the base masks that change only metal and vias.  The
+function, pins, clock trees and scan chains are release 1.1's, and its
+register map stands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.2 against release 1.1
+   * - outline, pins, pin order, layers, netlist of the start cells
+     - unchanged (the sign-off's frozen check of run 10)
+   * - placement of the start cells
+     - unchanged, every start cell in place; the fill is new around the spares
+   * - abstract LEF
+     - unchanged, byte for byte
+   * - clocks, resets, supplies, port budgets, SDC of each mode
+     - unchanged
+   * - scan
+     - release 1.1's 24 chains; the spare flops are in none
+   * - timing models
+     - rewritten from the release 1.2 layout, in ``eco/spare_cells/views``
+
+Each group holds 14 spare cells and four TIELOx1 ties, in a box no wider
+or taller than 6.2 um.  Every standard-cell site of the core lies within 28 um of a
+complete group, along a path around the macros and their halos (limit
+30 um).  The cells are named ``spare_g<group>_<kind>_<index>``, the ties
+``spare_g<group>_tie<index>``, and groups are numbered from the south-west
+corner, row by row.  ``eco/spare_cells/README.rst`` derives the mix, and
+``build/spare_cells/reports/spare_check.rpt`` lists each group's centre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - a group
+     - in all
+   * - ``nand2``
+     - NAND2x1_ASAP7_75t_R
+     - 2
+     - 136
+   * - ``nor2``
+     - NOR2x1_ASAP7_75t_R
+     - 2
+     - 136
+   * - ``inv``
+     - INVx1_ASAP7_75t_R
+     - 2
+     - 136
+   * - ``aoi22``
+     - AOI22x1_ASAP7_75t_R
+     - 2
+     - 136
+   * - ``oai22``
+     - OAI22x1_ASAP7_75t_R
+     - 2
+     - 136
+   * - ``xor2``
+     - XOR2x1_ASAP7_75t_R
+     - 1
+     - 68
+   * - ``bufx2``
+     - BUFx2_ASAP7_75t_R
+     - 1
+     - 68
+   * - ``bufx8``
+     - BUFx8_ASAP7_75t_R
+     - 1
+     - 68
+   * - ``sdf``
+     - SDFHx1_ASAP7_75t_L
+     - 1
+     - 68
+   * - ``tie``
+     - TIELOx1_ASAP7_75t_R
+     - 4
+     - 272
+
+The spares take 134.8 um2, 0.84% of the standard-cell area.  The groups
+lie on a lattice about 54 um apart along the rows and 27 um across them,
+with groups added on the floor of the west channel between the buffer
+banks, beside the chain table and the ring SRAM, under the wire strip, west
+of bank 0 and on the core's edge.
+
+A metal-only fix that uses them:
+
+- changes metal and vias only.  The cells, their places and the fill stay
+  as they are.
+- cuts a spare's inputs from its tie net and wires them and its output on
+  M2 to M4, within 30 um of its group.  Over 30 um of M3 an x1 gate takes about
+  30 ps more at SS.
+- leaves the clock trees alone, unless it takes a spare flop into use.
+  That flop must then join the leaf clock net of a nearby flop of the same
+  clock, which moves that leaf's skew, and the clock reports must be run
+  again.
+- leaves the scan chains alone, unless it restitches one to take a spare
+  flop in, keeping the 24 chains within 10% of each other.  A flop left
+  out of the chains is untested by scan.
+- is checked again by the whole sign-off and the own checks, against
+  release 1.2's routed database as the start of its frozen check.
+
+make builds the views of release 1.2 into ``build/spare_cells/views`` with
+``make spare-views``, as it builds release 1.0's with ``make views`` and
+release 1.1's with ``make eco-views``.
+
 Estimates
 ---------
 

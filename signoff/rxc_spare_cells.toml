@@ -20,7 +20,7 @@ gds = "build/spare_cells/final.gds"
 start = "build/port_prio/final.def"
 keep = ["ports", "netlist", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["spare_*"]
-reason = "the spare cells, their tie cells and tie nets, all named spare_<group>_*; the goals below hold that no start cell moves, goes or changes size"
+reason = "the spare cells, their tie cells and tie nets, all named spare_<group>_*, which the netlist comparison counts as new and the clock-tree comparison counts once for each spare flop, whose clock pin is tied low; the goals below hold that no start cell moves, goes or changes size"
 
 # ECO TARGETS
 # No start cell moves, goes or changes size: the spares take free sites,

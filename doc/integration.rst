@@ -643,10 +643,10 @@ corner, row by row.  ``eco/spare_cells/README.rst`` derives the mix, and
      - 272
 
 The spares take 134.8 um2, 0.84% of the standard-cell area.  The groups
-lie on a lattice about 54 um apart along the rows and 27 um across them,
-with groups added on the floor of the west channel between the buffer
-banks, beside the chain table and the ring SRAM, under the wire strip, west
-of bank 0 and on the core's edge.
+lie on a lattice about 54 um apart along the rows and 27 um across them.
+Groups were added halfway up the pin channel between banks 0 and 1, around
+the chain table and the ring SRAM, under the wire strip, west of bank 0
+and on the core's edge, and the two match channels hold pairs of groups.
 
 A metal-only fix that uses them:
 

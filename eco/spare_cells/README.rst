@@ -134,11 +134,17 @@ it in the wire.
   points.  A point in a macro, a halo or the strip moves to the nearest
   square where a window of 7 by 5 um is open, so that the group fits whole.
 - A group is then added at the farthest open square, and the search is
-  repeated until no square lies beyond 27 um.  This adds 11 groups: the
-  floor of the west pin channel between the buffer banks (the lattice
-  reaches the east one), the gaps beside the chain table and the ring
-  SRAM, the foot of the wire strip, two squares west of bank 0, and four
-  on the core's edge, where lattice points had moved inward to fit.
+  repeated until no square lies beyond 27 um.  This adds 11 groups: one
+  halfway up the pin channel between banks 0 and 1 (both bank channels
+  already have a lattice point on their floors), three around the chain
+  table and the ring SRAM, one under the wire strip above banks 1 and 2,
+  two west of bank 0, and four on the core's edge, where lattice points had
+  moved inward to fit.
+- Lattice points on the SRAMs either side of a match channel both move
+  into it, so the two match channels hold pairs of groups about 11 um
+  apart at four heights.  We keep both groups of each pair, as the rule is
+  to move a point rather than drop it, and the channels hold the match
+  logic beside the SRAM pins.  The four extra groups take 7.9 um2.
 - The 68 groups hold 1,224 cells and 134.8 um2, 0.84% of the standard-cell
   area (limit 3%).
 

@@ -585,6 +585,10 @@ register map stands.
      - release 1.1's 24 chains; the spare flops are in none
    * - timing models
      - rewritten from the release 1.2 layout, in ``eco/spare_cells/views``
+   * - power, sign-off of run 10 (estimate)
+     - 117.75 mW, 1.2 uW more than release 1.1
+   * - static IR drop, sign-off of run 10 (estimate)
+     - VDD 2.62%, VSS 1.57%, as in release 1.1
 
 Each group holds 14 spare cells and four TIELOx1 ties, in a box no wider
 or taller than 6.2 um.  Every standard-cell site of the core lies within 28 um of a

@@ -120,3 +120,14 @@ cross-domain and functional repairs.
      - 15,836
      - 2.66% (1.02, 1.04, 0.42, 0.18)
      - `release 1.1 <09-release-1.1.rst>`_
+   * - 10
+     - ``88c14ce``
+     - whole sign-off of three releases from a clean checkout: release 1.0, 1.1 and 1.2 SIGNOFF PASS
+     - +77.3
+     - 0
+     - +1.5 (shift, FF)
+     - none
+     - 0
+     - 15,971
+     - 2.64% (1.01, 1.03, 0.42, 0.18)
+     - `release 1.2 <10-release-1.2.rst>`_

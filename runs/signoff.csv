@@ -41,3 +41,24 @@ rxc_port_prio,setup_slack_ns,0.077401
 rxc_port_prio,synth_cells,88043
 rxc_port_prio,timed_endpoints,95277
 rxc_port_prio,wire_length_um,1.00278e+06
+rxc_spare_cells,bench_classified_mpps,20.833
+rxc_spare_cells,bench_cycles,26675
+rxc_spare_cells,bench_decision_latency_max,70
+rxc_spare_cells,bench_key_backlog_max,5
+rxc_spare_cells,bench_key_wait_max,148
+rxc_spare_cells,bench_offered_mpps,20.833
+rxc_spare_cells,bench_window_end_ns,17585
+rxc_spare_cells,bench_window_start_ns,7505
+rxc_spare_cells,cell_area_um2,15971.3
+rxc_spare_cells,core_area_um2,63160.6
+rxc_spare_cells,die_area_um2,65395.4
+rxc_spare_cells,excepted_endpoints,1927
+rxc_spare_cells,exceptions,25
+rxc_spare_cells,hold_slack_ns,0.001529
+rxc_spare_cells,max_delays_ns,8.4445
+rxc_spare_cells,period_ns,0.8889
+rxc_spare_cells,power_mw,117.747
+rxc_spare_cells,setup_slack_ns,0.077329
+rxc_spare_cells,synth_cells,88043
+rxc_spare_cells,timed_endpoints,95277
+rxc_spare_cells,wire_length_um,1.00364e+06

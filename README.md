@@ -8,14 +8,27 @@ it to the DMA on a 128-bit AXI4-Stream. Rules, thresholds and counters sit
 behind AHB-Lite. The block is built flat in ASAP7 at 1.125 GHz: 87,600
 cells and 14 SRAMs, five functional clocks, modes `func` and `shift`.
 
-![Routed layout of release 1.1, cells coloured by unit and the ECO's cells in red](eco/port_prio/layout.png)
+![Routed layout of release 1.2, cells coloured by unit and the spare cells in red](eco/spare_cells/layout.png)
 
-The picture is drawn by `make eco-final` (`flow/image_final.py`) from the
-routed DEF of run 09, with the 565 cells that release 1.0's layout lacks in
-red, and copied to `eco/port_prio/layout.png`. Release 1.0's picture, drawn
-the same way from run 06, is `doc/layout.png`.
+The picture is drawn by `make spare-final` (`flow/image_final.py`) from the
+routed DEF of run 10, with the 1,224 spare cells in red, and copied to
+`eco/spare_cells/layout.png`. Release 1.1's picture (run 09, its 565 new
+cells in red) is `eco/port_prio/layout.png`, and release 1.0's (run 06) is
+`doc/layout.png`.
 
 ## Releases
+
+**Release 1.2: signed off.** Release 1.2 adds 68 groups of spare cells to
+release 1.1's routed database, for fixes after the base masks that change
+only metal and vias: 1,224 cells, 0.84% of the standard-cell area, with
+every core site within 28 um of a complete group around the macros (see
+`eco/spare_cells/README.rst`). The function, pins, clock trees and scan
+chains are release 1.1's. Release 1.2 is commit `88c14ce`. Run 10 built
+all three releases from a clean checkout with `make signoff`: release 1.0
+SIGNOFF PASS (29 passed, 5 not applicable), release 1.1 SIGNOFF PASS (30
+passed, 4 not applicable) and release 1.2 SIGNOFF PASS (30 passed, 4 not applicable), with every own check passing. The routed DEF of release
+1.2 has sha256 `5ae9889cf5a9...ac451bdd5e`, and the rebuilt start, release
+1.1's, `1a13c4786203...d8cd9909`, as in run 09.
 
 **Release 1.1: signed off.** Release 1.1 adds a default priority for
 untagged frames on each port (`PORT_PRIO` at 0x028). It is an ECO on
@@ -23,7 +36,7 @@ release 1.0's routed database: the change is a set of patches in
 `eco/port_prio` that make applies to a copy of the sources, and scripted
 stages that import the changed logic into the routed layout with every
 start cell in place (see `eco/port_prio/README.rst`). Release 1.1 is commit
-`8db86fd`. Run 09 built both releases from a clean checkout with `make signoff`: release 1.0 SIGNOFF PASS (29 passed, 5 not applicable) and release 1.1 SIGNOFF PASS (30 passed, 4 not applicable). The ECO layout was built twice, in two checkouts, with the same routed DEF (sha256 `1a13c4786203...d8cd9909`). Run 08 had failed on three faults of the ECO stages, now fixed: see `runs/08-eco-signoff-names.rst`.
+`8db86fd`, and run 10 rebuilt and signed it off again. Run 09 built both releases from a clean checkout with `make signoff`: release 1.0 SIGNOFF PASS (29 passed, 5 not applicable) and release 1.1 SIGNOFF PASS (30 passed, 4 not applicable). The ECO layout was built twice, in two checkouts, with the same routed DEF (sha256 `1a13c4786203...d8cd9909`). Run 08 had failed on three faults of the ECO stages, now fixed: see `runs/08-eco-signoff-names.rst`.
 
 **Release 1.0: signed off.** Release 1.0 is commit `79d53e6` (run 06,
 SIGNOFF PASS, 29 passed and 5 not applicable). Its sources and scripts are
@@ -34,7 +47,7 @@ unchanged, and make rebuilds its routed DEF bit for bit (sha256
 Figures that rest on the SRAMs' typical-only views (SRAM pin timing, power,
 IR drop) are estimates, and the GDS holds the SRAMs as black boxes, because
 the kit has no layout for them. Thin spots: hold in shift at FF has 0.6 ps
-to spare in release 1.0 and 1.5 ps in release 1.1, the mutants meet their bar of 26 of 30 exactly
+to spare in release 1.0 and 1.5 ps in releases 1.1 and 1.2, the mutants meet their bar of 26 of 30 exactly
 (the survivors are listed in `signoff/pending`), and the IR peak is a
 cluster of SRAM clock buffers (run 05).
 
@@ -42,31 +55,34 @@ cluster of SRAM clock buffers (run 05).
 went from 6 to 8 (commit `e88e224`), because the unit count moves the cell
 count by less than the noise of synthesis. The outline at freeze is a core
 of 307.80 x 205.20 um (63,161 um2) in a die of 312.12 x 209.52 um
-(65,395 um2). Release 1.1 keeps it.
+(65,395 um2). Releases 1.1 and 1.2 keep it.
 
 ## Targets
 
 SS is 0.63 V and 100 C, with 5% OCV and 3% setup uncertainty. Release 1.0's
-figures come from run 06 and release 1.1's from run 09 (see `runs/`).
+figures come from run 06, release 1.1's from run 09 and release 1.2's from
+run 10 (see `runs/`).
 
-| target | limit | release 1.0 | release 1.1 |
-|---|---|---|---|
-| throughput, minimum frames on all five ports | 20.8 Mpps offered and classified | 20.833 / 20.833 | 20.833 / 20.833 |
-| key backlog | at most 5 | 5 | 5 |
-| decision latency | at most 76 cycles | 70 | 70 |
-| setup at SS | met in both modes | +87.0 ps func, +777 ps shift | +77.4 ps func, +777 ps shift |
-| hold at SS, TT, FF | met in both modes | worst +0.6 ps (shift, FF), +7.1 ps in func | worst +1.5 ps (shift, FF), +6.3 ps in func |
-| hold buffers | at most 10% of cell area | 2.67% (SRAM pins 1.02, scan 1.04, cross-domain 0.42, other 0.18) | 2.66% (1.02, 1.04, 0.42, 0.18) |
-| skew per clock | at most 80 ps | core_clk 38.8 ps with SRAMs, others 9 to 12 ps (SS) | core_clk 39.9 ps, others 9 to 12 ps (SS) |
-| core_clk insertion | at most 350 ps | 326 ps latest sink (SS) | 328 ps (SS) |
-| SLVT share | at most 28% of cells | 2.96% | 2.96% |
-| static IR drop | at most 3% per rail | 2.61% VDD, 1.56% VSS (estimate) | 2.62% VDD, 1.57% VSS (estimate) |
-| scan chains | 24, within 10% | 24 of 925 to 926 flops, shift simulation passes | 24 of 925 to 946 flops, passes |
-| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 16 of 20 | 26 of 30, 16 of 20 (patched copy) |
-| timing models against the layout | within 3 ps | 24 arcs at each corner within 0.9 ps | within 0.4 ps |
+| target | limit | release 1.0 | release 1.1 | release 1.2 |
+|---|---|---|---|---|
+| throughput, minimum frames on all five ports | 20.8 Mpps offered and classified | 20.833 / 20.833 | 20.833 / 20.833 | 20.833 / 20.833 |
+| key backlog | at most 5 | 5 | 5 | 5 |
+| decision latency | at most 76 cycles | 70 | 70 | 70 |
+| setup at SS | met in both modes | +87.0 ps func, +777 ps shift | +77.4 ps func, +777 ps shift | +77.3 ps func, +777 ps shift |
+| hold at SS, TT, FF | met in both modes | worst +0.6 ps (shift, FF), +7.1 ps in func | worst +1.5 ps (shift, FF), +6.3 ps in func | worst +1.5 ps (shift, FF), +6.3 ps in func |
+| hold buffers | at most 10% of cell area | 2.67% (SRAM pins 1.02, scan 1.04, cross-domain 0.42, other 0.18) | 2.66% (1.02, 1.04, 0.42, 0.18) | 2.64% (1.01, 1.03, 0.42, 0.18), release 1.1's buffers |
+| skew per clock | at most 80 ps | core_clk 38.8 ps with SRAMs, others 9 to 12 ps (SS) | core_clk 39.9 ps, others 9 to 12 ps (SS) | core_clk 39.9 ps, others 9 to 12 ps (SS) |
+| core_clk insertion | at most 350 ps | 326 ps latest sink (SS) | 328 ps (SS) | 328 ps (SS) |
+| SLVT share | at most 28% of cells | 2.96% | 2.96% | 2.93% |
+| static IR drop | at most 3% per rail | 2.61% VDD, 1.56% VSS (estimate) | 2.62% VDD, 1.57% VSS (estimate) | 2.62% VDD, 1.57% VSS (estimate) |
+| scan chains | 24, within 10% | 24 of 925 to 926 flops, shift simulation passes | 24 of 925 to 946 flops, passes | release 1.1's, passes; 68 spare flops in none |
+| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 16 of 20 | 26 of 30, 16 of 20 (patched copy) | 26 of 30, 16 of 20 (patched copy) |
+| timing models against the layout | within 3 ps | 24 arcs at each corner within 0.9 ps | within 0.4 ps | within 0.4 ps |
+| spare groups | every core site within 30 um of a complete group, at most 3% of cell area | none | none | 68 groups of 18 cells, 28.0 um, 0.84% |
 
 The bench figures come from its `test=workload` run, and the hold buffers,
-skew, insertion, SLVT share and scan chains from the own checks.
+skew, insertion, SLVT share, scan chains and spare groups from the own
+checks.
 
 The ECO's own targets stand as goals in `signoff/rxc_port_prio.toml`, each
 with its derivation in `eco/port_prio/README.rst`. The figures are the
@@ -79,6 +95,17 @@ sign-off's frozen check against release 1.0's routed DEF, in run 09.
 | cells added | at most 663 (464 imported, 5 branches, 194 for repair) | 565 (464 imported, 5 branches, 96 for repair) |
 | nets rerouted | at most 4,164 (1,041 changed, three neighbours each) | 2,677 |
 | ports, pins, pin order, outline, placement, clock tree | unchanged, new flops excepted | 0 changes outside the excepted names |
+
+Release 1.2's own targets stand as goals in `signoff/rxc_spare_cells.toml`,
+derived in `eco/spare_cells/README.rst`. The figures are the sign-off's
+frozen check against release 1.1's routed DEF, in run 10.
+
+| spare ECO target | bound | run 10 |
+|---|---|---|
+| start cells moved, removed, resized | 0 | 0, 0, 0 |
+| cells added | at most 1,224 (68 groups of 18) | 1,224 |
+| nets rerouted | at most 3,944 (272 tie nets, three neighbours for each spare cell) | 419 |
+| ports, netlist, pins, pin order, outline, placement, clock tree | unchanged, `spare_*` excepted | 0 changes outside the excepted names |
 
 ## Test command
 
@@ -93,7 +120,8 @@ placed netlist against the RTL, the floorplan and scan check, `signoff run
 --early` on the placed DEF, the project's own checks and their bad cases,
 the four-state check, `signoff run --only lock,design,bench,coverage,mutants`,
 and for release 1.1 `signoff run --only lock,design,bench` on the patched
-copy (`make eco-bench`).
+copy (`make eco-bench`). The own checks' bad cases include the spare
+check's (`tests/cases/spare_reach`, written by its `make_def.tcl`).
 `make signoff` builds every stage from a clean checkout to GDS, writes the
 views and checks the timing models, runs the own checks on the routed
 layout (`make own-checks`: skew, insertion and the hclk boundary at SS, TT
@@ -102,14 +130,21 @@ floorplan check), and then the whole sign-off of release 1.0. It then does
 the same for release 1.1 (`make eco-signoff`): the ECO stages on release
 1.0's routed database, the ECO's views and their check, the own checks on
 the ECO layout, and the whole sign-off with `signoff/rxc_port_prio.toml`,
-whose coverage and mutants run on the patched copy. `make eco` builds the
-ECO layout alone from release 1.0's database.
+whose coverage and mutants run on the patched copy. Last comes release
+1.2 (`make spare-signoff`): the spare stages on release 1.1's routed
+database, their views and check, the own checks on the release 1.2 layout
+with the spare check (`make spare-own-checks`), and the whole sign-off with
+`signoff/rxc_spare_cells.toml`. `make eco` builds the ECO layout alone from
+release 1.0's database, and `make spares` builds release 1.2's layout and
+views alone from release 1.1's.
 
 ## Hand-off views
 
 `make views` writes release 1.0's views from its routed layout into
-`build/rxc/views/`, and `make eco-views` writes release 1.1's from the ECO
-layout into `build/port_prio/views/`, with the same files.
+`build/rxc/views/`, `make eco-views` writes release 1.1's from the ECO
+layout into `build/port_prio/views/`, and `make spare-views` writes release
+1.2's from the spare layout into `build/spare_cells/views/`, with the same
+files.
 
 | view | file |
 |---|---|
@@ -120,12 +155,15 @@ layout into `build/port_prio/views/`, with the same files.
 | constraints of each mode | `rxc_top_func.sdc`, `rxc_top_shift.sdc` |
 | hold buffers by kind | `hold_buffers.rpt` |
 
-The abstract and the two models are committed, release 1.0's in `views/`
-and release 1.1's in `eco/port_prio/views/`, and each sign-off fails where
-they differ from the ones just built. After a routed run they are taken
+The abstract and the two models are committed, release 1.0's in `views/`,
+release 1.1's in `eco/port_prio/views/` and release 1.2's in
+`eco/spare_cells/views/`, and each sign-off fails where they differ from
+the ones just built. After a routed run they are taken
 over with `cp build/rxc/views/rxc_top.lef build/rxc/views/rxc_top_*.lib views/`,
 and after an ECO run with the same command from `build/port_prio/views`
-into `eco/port_prio/views/`. The two releases' abstracts are the same.
+into `eco/port_prio/views/`, and for release 1.2 from
+`build/spare_cells/views` into `eco/spare_cells/views/`. The three
+releases' abstracts are the same.
 
 Each model is written in a session that has only its own corner loaded,
 from the functional SDC without its driving cells. The reset inputs and
@@ -159,9 +197,10 @@ The block is flat, so there is no flat-timing script across a hierarchy.
 | `model/`, `tb/` | reference model and top-level testbench |
 | `constraints/` | `func.sdc`, `shift.sdc` for sign-off, `flow.sdc` for the flow |
 | `flow/` | one Tcl script per stage, settings |
-| `scripts/` | own checks: floorplan, clocks, Vt share, hold buffers, timing models |
-| `signoff/` | sign-off configurations (`rxc.toml` for release 1.0, `rxc_port_prio.toml` for release 1.1), locked limits, pending items |
+| `scripts/` | own checks: floorplan, clocks, Vt share, hold buffers, timing models, spare cells |
+| `signoff/` | sign-off configurations (`rxc.toml` for release 1.0, `rxc_port_prio.toml` for release 1.1, `rxc_spare_cells.toml` for release 1.2), locked limits, pending items |
 | `doc/` | plan, interface, integration notes, review table, layout picture |
 | `views/` | abstract and timing models of release 1.0, written by `make views` |
 | `eco/port_prio/` | release 1.1's ECO: patches, design description, layout stages, notes, views and picture |
+| `eco/spare_cells/` | release 1.2's ECO: group contents, layout stages, notes, views and picture |
 | `runs/` | run table and records |

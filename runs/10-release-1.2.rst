@@ -33,8 +33,9 @@ committed timing models were written.
 Trial on the first spare layout
 -------------------------------
 
-The checks that could rightly reject a spare ran first, each with its own
-output folder, on the first layout (the same DEF as above):
+The checks that could rightly reject a spare ran first, in one
+``signoff run --only`` with an output folder of its own, on the first
+layout (the same DEF as above):
 
 .. code-block:: text
 

@@ -637,6 +637,51 @@ spare-own-checks: spare-final
 spare-signoff: spare-final spare-views spare-check-views spare-own-checks
 	signoff run $(SPARE_CONFIG) $(SIGNOFF_FLAGS)
 
+# METAL-ONLY FIX: PAUSE ON A DISABLED PORT
+# Release 1.3 changes the function on release 1.2's routed database by
+# rewiring spare cells, with no cell added, removed, moved or resized. Its
+# patches in eco/pause_disable apply after release 1.1's, to a copy of the
+# sources in build/pause_disable/src.
+PAUSE := pause_disable
+PAUSE_DIR := eco/$(PAUSE)
+PAUSE_BUILD := build/$(PAUSE)
+PAUSE_SRC := $(PAUSE_BUILD)/src
+PAUSE_PATCHES := $(ECO_PATCHES) $(sort $(wildcard $(PAUSE_DIR)/*.patch))
+PAUSE_RTL := $(addprefix $(PAUSE_SRC)/,$(RTL_FILES))
+PAUSE_CONFIG := signoff/rxc_$(PAUSE).toml
+PAUSE_VIEWS := $(PAUSE_BUILD)/views
+
+.PHONY: pause pause-src pause-synth pause-registers pause-bench
+pause-src: $(PAUSE_SRC)/.patched
+pause-synth: $(PAUSE_BUILD)/synth.v
+pause-registers: $(PAUSE_BUILD)/eco_registers.txt
+
+INPUTS_pause_src = $(ECO_COPIED) $(PAUSE_PATCHES)
+WORDS_pause_src = $(PAUSE_PATCHES)
+$(PAUSE_SRC)/.patched: $(BUILD)/stamps/pause_src.sum
+	@rm -rf $(PAUSE_SRC)
+	@mkdir -p $(PAUSE_SRC)
+	@cp --parents $(ECO_COPIED) $(PAUSE_SRC)/
+	@for patch in $(PAUSE_PATCHES); do \
+	    patch -s -p1 -d $(PAUSE_SRC) --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@touch $@
+	@echo "pause-src: $(words $(PAUSE_PATCHES)) patches applied in $(PAUSE_SRC)"
+
+INPUTS_pause_synth = $(PAUSE_SRC)/.patched $(PAUSE_RTL) $(FLOW_SDC) tools/synth.tcl
+WORDS_pause_synth = $(WORDS_synth)
+$(BUILD)/stamps/pause_synth.sum: $(PAUSE_SRC)/.patched
+$(PAUSE_BUILD)/synth.v: $(BUILD)/stamps/pause_synth.sum
+	$(call run_stage,synth,env RTL_FILES="$(PAUSE_RTL)" NETLIST=$@ BUILD_DIR=$(PAUSE_BUILD) $(SYNTH),$(PAUSE_BUILD))
+
+# Registers whose next state the change alters, against release 1.1's
+# synthesized netlist, which release 1.2 signs off with too.
+INPUTS_pause_registers = $(PAUSE_BUILD)/synth.v $(ECO_BUILD)/synth.v tools/eco_registers.sh tools/eco_cut.py
+WORDS_pause_registers = $(EQUIV_VERSION)
+$(BUILD)/stamps/pause_registers.sum: $(PAUSE_BUILD)/synth.v $(ECO_BUILD)/synth.v
+$(PAUSE_BUILD)/eco_registers.txt: $(BUILD)/stamps/pause_registers.sum
+	$(call run_stage,eco_registers,$(ECO_REGISTERS) $(PAUSE_BUILD)/synth.v $(ECO_BUILD)/synth.v $@,$(PAUSE_BUILD))
+
 clean:
 	rm -rf $(BUILD)
 

@@ -1,0 +1,142 @@
+{
+  "top": "rxc_top",
+  "files": [
+    "build/pause_disable/src/rtl/rxc_pkg.sv",
+    "build/pause_disable/src/rtl/rxc_sync.sv",
+    "build/pause_disable/src/rtl/rxc_reset_sync.sv",
+    "build/pause_disable/src/rtl/rxc_clock_mux.sv",
+    "build/pause_disable/src/rtl/rxc_clock_gate.sv",
+    "build/pause_disable/src/rtl/rxc_sram_64x256.sv",
+    "build/pause_disable/src/rtl/rxc_sram_256x128.sv",
+    "build/pause_disable/src/rtl/rxc_sram_256x32.sv",
+    "build/pause_disable/src/rtl/rxc_ptp_timer.sv",
+    "build/pause_disable/src/rtl/rxc_rx_time.sv",
+    "build/pause_disable/src/rtl/rxc_key_build.sv",
+    "build/pause_disable/src/rtl/rxc_ingress_10g.sv",
+    "build/pause_disable/src/rtl/rxc_ingress_1g.sv",
+    "build/pause_disable/src/rtl/rxc_async_fifo.sv",
+    "build/pause_disable/src/rtl/rxc_port_fifo.sv",
+    "build/pause_disable/src/rtl/rxc_key_queue.sv",
+    "build/pause_disable/src/rtl/rxc_walk_ctrl.sv",
+    "build/pause_disable/src/rtl/rxc_match_unit.sv",
+    "build/pause_disable/src/rtl/rxc_resolve.sv",
+    "build/pause_disable/src/rtl/rxc_classifier.sv",
+    "build/pause_disable/src/rtl/rxc_buffer_mgr.sv",
+    "build/pause_disable/src/rtl/rxc_desc_rings.sv",
+    "build/pause_disable/src/rtl/rxc_egress.sv",
+    "build/pause_disable/src/rtl/rxc_frame_buffer.sv",
+    "build/pause_disable/src/rtl/rxc_ahb_slave.sv",
+    "build/pause_disable/src/rtl/rxc_regs.sv",
+    "build/pause_disable/src/rtl/rxc_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "hclk",
+      "period_ns": 3.5556,
+      "target_ns": 3.5556
+    },
+    {
+      "port": "rx10_clk",
+      "period_ns": 6.4,
+      "target_ns": 6.4
+    },
+    {
+      "port": "rxq_clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    },
+    {
+      "port": "ptp_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rx10_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rxq_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ptp_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "rxc_tb",
+    "files": [
+      "build/pause_disable/src/model/rxc_model.sv",
+      "build/pause_disable/src/tb/rxc_frames.sv",
+      "build/pause_disable/src/tb/rxc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "plusargs": [
+      "+test=workload +units=8",
+      "+test=mixed +units=8",
+      "+test=mixed +seed=2 +units=8",
+      "+test=errors +units=8",
+      "+test=limits +units=8",
+      "+test=ahb +units=8",
+      "+test=reset_core +units=8",
+      "+test=reset_rx10 +units=8",
+      "+test=reset_rxq +units=8",
+      "+test=reset_hclk +units=8",
+      "+test=reset_ptp +units=8",
+      "+test=reset_short +units=8",
+      "+test=pause_disable +units=8",
+      "+test=id_after_reset +units=8"
+    ]
+  },
+  "spec": "build/pause_disable/src/doc/plan.rst",
+  "model": [
+    "build/pause_disable/src/model/*.sv"
+  ],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x128",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_classified_mpps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -62,10 +62,14 @@ added = sorted(new_names - old_names)
 missing = sorted(known - (new_names & old_names))
 if missing:
     sys.exit("not a flop of both netlists: %s" % ", ".join(missing))
-if not added:
-    sys.exit("the new netlist has no register that the old one lacks")
-
 names = added + sorted(known)
+if not names:
+    # A change that only alters next states cuts nothing in its first round.
+    open(new_out, "w").write(new_text)
+    open(old_out, "w").write(old_text)
+    open(list_out, "w").close()
+    sys.exit(0)
+
 ports = {name: "eco_cut_%d" % index for index, name in enumerate(names)}
 new_cut, new_nets = cut(new_text, set(names))
 old_cut, old_nets = cut(old_text, known)

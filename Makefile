@@ -347,6 +347,7 @@ signoff: final views check-views check-views-selftest own-checks
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
 	$(MAKE) eco-signoff
 	$(MAKE) spare-signoff
+	$(MAKE) pause-signoff
 
 # RTL and testbench checks of sign-off: design description, every bench run,
 # coverage and the mutants.
@@ -681,6 +682,147 @@ WORDS_pause_registers = $(EQUIV_VERSION)
 $(BUILD)/stamps/pause_registers.sum: $(PAUSE_BUILD)/synth.v $(ECO_BUILD)/synth.v
 $(PAUSE_BUILD)/eco_registers.txt: $(BUILD)/stamps/pause_registers.sum
 	$(call run_stage,eco_registers,$(ECO_REGISTERS) $(PAUSE_BUILD)/synth.v $(ECO_BUILD)/synth.v $@,$(PAUSE_BUILD))
+
+# The fix rewires spare cells of release 1.2's routed database: the edit
+# moves pins and cuts the spares from their ties, the cut takes the old
+# wiring off the pins that left their nets, a scratch session routes only
+# the fix on M2 to M4 with every other wire held, and the splice puts that
+# wiring back and prunes the dead stubs.
+FIX_ENV = START_BUILD=$(SPARE_BUILD) FIX_BUILD=$(PAUSE_BUILD)
+.PHONY: pause-edit pause-route pause-final pause-layers pause-views pause-check-views pause-own-checks pause-spare-check pause-signoff
+pause: pause-final pause-views pause-layers
+pause-edit: $(PAUSE_BUILD)/fix_edit.odb
+pause-route: $(PAUSE_BUILD)/fix_spliced.def
+pause-final: $(PAUSE_BUILD)/final.gds $(PAUSE_BUILD)/final.png
+
+INPUTS_pause_edit = $(SPARE_BUILD)/final.odb flow/settings.tcl $(PAUSE_DIR)/mapping.tcl $(PAUSE_DIR)/edit.tcl
+WORDS_pause_edit = $(WORDS_floorplan)
+$(BUILD)/stamps/pause_edit.sum: $(SPARE_BUILD)/final.odb
+$(PAUSE_BUILD)/fix_edit.odb $(PAUSE_BUILD)/fix_edit.def $(PAUSE_BUILD)/fix_nets.txt &: $(BUILD)/stamps/pause_edit.sum
+	$(call run_stage,pause_edit,$(FIX_ENV) $(PNR) $(PAUSE_DIR)/edit.tcl,$(PAUSE_BUILD))
+
+INPUTS_pause_cut = $(PAUSE_BUILD)/fix_edit.def $(PAUSE_BUILD)/fix_nets.txt $(PAUSE_DIR)/wires.py
+WORDS_pause_cut = cut
+$(BUILD)/stamps/pause_cut.sum: $(PAUSE_BUILD)/fix_edit.def
+$(PAUSE_BUILD)/fix_cut.def $(PAUSE_BUILD)/fix_ends.txt &: $(BUILD)/stamps/pause_cut.sum
+	$(call run_stage,pause_cut,python3 $(PAUSE_DIR)/wires.py cut $(PAUSE_BUILD)/fix_edit.def $(PAUSE_BUILD)/fix_nets.txt $(PAUSE_BUILD)/fix_cut.def $(PAUSE_BUILD)/fix_ends.txt,$(PAUSE_BUILD))
+
+INPUTS_pause_route = $(PAUSE_BUILD)/fix_cut.def $(PAUSE_BUILD)/fix_nets.txt flow/settings.tcl $(PAUSE_DIR)/route.tcl
+WORDS_pause_route = $(WORDS_floorplan)
+$(BUILD)/stamps/pause_route.sum: $(PAUSE_BUILD)/fix_cut.def
+$(PAUSE_BUILD)/fix_scratch.odb $(PAUSE_BUILD)/fix_scratch.def &: $(BUILD)/stamps/pause_route.sum
+	$(call run_stage,pause_route,$(FIX_ENV) $(PNR) $(PAUSE_DIR)/route.tcl,$(PAUSE_BUILD))
+
+INPUTS_pause_splice = $(PAUSE_BUILD)/fix_cut.def $(PAUSE_BUILD)/fix_scratch.def $(PAUSE_BUILD)/fix_nets.txt $(PAUSE_BUILD)/fix_ends.txt $(PAUSE_DIR)/wires.py
+WORDS_pause_splice = splice
+$(BUILD)/stamps/pause_splice.sum: $(PAUSE_BUILD)/fix_scratch.def
+$(PAUSE_BUILD)/fix_spliced.def: $(BUILD)/stamps/pause_splice.sum
+	$(call run_stage,pause_splice,python3 $(PAUSE_DIR)/wires.py splice $(PAUSE_BUILD)/fix_cut.def $(PAUSE_BUILD)/fix_scratch.def $(PAUSE_BUILD)/fix_nets.txt $(PAUSE_BUILD)/fix_ends.txt $@,$(PAUSE_BUILD))
+
+INPUTS_pause_final = $(PAUSE_BUILD)/fix_spliced.def $(FLOW_SDC) flow/settings.tcl flow/timing_reports.tcl $(PAUSE_DIR)/final.tcl
+WORDS_pause_final = $(WORDS_floorplan)
+$(BUILD)/stamps/pause_final.sum: $(PAUSE_BUILD)/fix_spliced.def
+$(PAUSE_BUILD)/final.odb $(PAUSE_BUILD)/final.def $(PAUSE_BUILD)/final.v $(PAUSE_BUILD)/final.spef &: $(BUILD)/stamps/pause_final.sum
+	$(call run_stage,pause_final,$(FIX_ENV) $(PNR) $(PAUSE_DIR)/final.tcl,$(PAUSE_BUILD))
+
+INPUTS_pause_gds = $(PAUSE_BUILD)/final.def flow/gds.py
+WORDS_pause_gds = $(WORDS_gds)
+$(BUILD)/stamps/pause_gds.sum: $(PAUSE_BUILD)/final.def
+$(PAUSE_BUILD)/final.gds: $(BUILD)/stamps/pause_gds.sum
+	$(call run_stage,gds,klayout -zz -rd routed_def=$(PAUSE_BUILD)/final.def -rd stream=$@ -rd top=$(TOP) -r flow/gds.py,$(PAUSE_BUILD))
+
+# The picture marks the spare cells that the fix uses.
+$(PAUSE_BUILD)/final.png: $(PAUSE_BUILD)/final.def $(PAUSE_DIR)/mapping.tcl flow/image_final.py
+	@mkdir -p $(PAUSE_BUILD)/logs
+	@awk '$$1 ~ /^spare_/ {print $$1}' $(PAUSE_DIR)/mapping.tcl | sort -u > $(PAUSE_BUILD)/used_spares.txt
+	klayout -zz -rd routed_def=$< -rd image=$@ -rd marked=$(PAUSE_BUILD)/used_spares.txt -rd marked_label="spare cell in use" -r flow/image_final.py > $(PAUSE_BUILD)/logs/image_final.log 2>&1
+
+# CHANGED LAYERS
+# The layers whose shapes differ between the GDS of releases 1.2 and 1.3,
+# which are the masks that the fix re-makes.
+pause-layers: $(PAUSE_BUILD)/reports/gds_layers.rpt
+$(PAUSE_BUILD)/reports/gds_layers.rpt: $(SPARE_BUILD)/final.gds $(PAUSE_BUILD)/final.gds flow/gds_layers.py
+	@mkdir -p $(@D)
+	klayout -zz -rd old=$(SPARE_BUILD)/final.gds -rd new=$(PAUSE_BUILD)/final.gds -rd report=$@ -r flow/gds_layers.py > $(PAUSE_BUILD)/logs/gds_layers.log 2>&1 || { cat $(PAUSE_BUILD)/logs/gds_layers.log; exit 1; }
+	cat $@
+
+# RELEASE 1.3 HAND-OFF VIEWS
+# As release 1.2's, from the release 1.3 layout. The abstract and the two
+# timing models are committed in eco/pause_disable/views.
+PAUSE_VIEW_FILES := $(addprefix $(PAUSE_VIEWS)/$(TOP),.gds .lef _ss.lib _ff.lib .v .spef _func.sdc _shift.sdc) \
+    $(PAUSE_VIEWS)/hold_buffers.rpt
+pause-views: $(PAUSE_VIEW_FILES)
+
+$(PAUSE_VIEWS)/$(TOP).gds: $(PAUSE_BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(PAUSE_VIEWS)/$(TOP).lef: $(PAUSE_BUILD)/final.odb flow/settings.tcl flow/abstract.tcl
+	@mkdir -p $(@D)
+	$(call run_stage,views_lef,BUILD_DIR=$(PAUSE_BUILD) VIEW_OUTPUT=$@ $(PNR_CHECK) flow/abstract.tcl,$(PAUSE_BUILD))
+
+$(PAUSE_VIEWS)/$(TOP)_%.sdc: constraints/%.sdc $(PAUSE_BUILD)/final.odb $(PAUSE_BUILD)/final.spef flow/settings.tcl flow/handoff_sdc.tcl
+	@mkdir -p $(@D)
+	$(call run_stage,views_sdc_$*,BUILD_DIR=$(PAUSE_BUILD) VIEW_SDC=$< VIEW_OUTPUT=$@ $(PNR_CHECK) flow/handoff_sdc.tcl,$(PAUSE_BUILD))
+
+$(PAUSE_VIEWS)/$(TOP)_%.lib: $(PAUSE_VIEWS)/$(TOP)_func.sdc $(PAUSE_BUILD)/final.odb $(PAUSE_BUILD)/final.spef flow/settings.tcl flow/timing_model.tcl
+	@mkdir -p $(@D)
+	$(call run_stage,views_model_$*,BUILD_DIR=$(PAUSE_BUILD) VIEW_CORNER=$* VIEW_SDC=$< VIEW_OUTPUT=$@ $(PNR_CHECK) flow/timing_model.tcl,$(PAUSE_BUILD))
+
+$(PAUSE_VIEWS)/$(TOP).v: $(PAUSE_BUILD)/final.v
+	@mkdir -p $(@D)
+	{ echo '// Generated by make pause-views: routed netlist of $(TOP) with the metal-only fix, fillers left out.'; cat $<; } > $@.new
+	mv $@.new $@
+
+$(PAUSE_VIEWS)/$(TOP).spef: $(PAUSE_BUILD)/final.spef
+	@mkdir -p $(@D)
+	{ echo '// Generated by make pause-views: parasitics of $(TOP) extracted from the layout with the metal-only fix.'; cat $<; } > $@.new
+	mv $@.new $@
+
+$(PAUSE_VIEWS)/hold_buffers.rpt: $(PAUSE_BUILD)/final.odb scripts/hold_buffers.tcl
+	$(call run_check,hold_buffers,CHECK_DB=$< HOLD_DETAIL=$(PAUSE_BUILD)/reports/hold_buffers_detail.rpt $(PNR_CHECK) scripts/hold_buffers.tcl,$(PAUSE_BUILD))
+	@mkdir -p $(@D)
+	cp $(PAUSE_BUILD)/reports/hold_buffers.rpt $@
+
+PAUSE_VIEW_CHECK = CHECK_DB=$(PAUSE_BUILD)/final.odb CHECK_SPEF=$(PAUSE_BUILD)/final.spef $(PNR_CHECK) scripts/check_views.tcl
+pause-check-views: $(PAUSE_VIEWS)/$(TOP)_ss.lib $(PAUSE_VIEWS)/$(TOP)_ff.lib
+	$(call run_check,check_views_SS,CHECK_CORNER=SS CHECK_LIBERTY=$(PAUSE_VIEWS)/$(TOP)_ss.lib $(PAUSE_VIEW_CHECK),$(PAUSE_BUILD))
+	$(call run_check,check_views_FF,CHECK_CORNER=FF CHECK_LIBERTY=$(PAUSE_VIEWS)/$(TOP)_ff.lib $(PAUSE_VIEW_CHECK),$(PAUSE_BUILD))
+	@mkdir -p $(PAUSE_BUILD)/selftest
+	@if CHECK_CORNER=FF CHECK_LIBERTY=$(PAUSE_VIEWS)/$(TOP)_ss.lib $(PAUSE_VIEW_CHECK) > $(PAUSE_BUILD)/selftest/views_corner.log 2>&1; then \
+	    echo "views_corner: the SS model passed against FF timing of the release 1.3 layout"; exit 1; \
+	fi
+	@echo "views_corner: the SS model fails against FF timing of the release 1.3 layout, as expected"
+
+# OWN CHECKS ON THE RELEASE 1.3 LAYOUT
+# The chains are release 1.1's. The four-state check runs the testbench of
+# the release 1.3 copy. The spare check reports the reach of the free
+# spares, since used ones can't be put back in metal.
+pause-spare-check: $(PAUSE_BUILD)/final.def
+	$(call run_check,spare_check,SPARE_REACH=report CHECK_DEF=$< CHECK_SETTINGS=flow/settings.tcl $(PNR_CHECK) scripts/check_spares.tcl,$(PAUSE_BUILD))
+
+pause-own-checks: pause-final
+	$(call run_check,clock_report_SS,CHECK_DB=$(PAUSE_BUILD)/final.odb CHECK_SPEF=$(PAUSE_BUILD)/final.spef CHECK_CORNER=SS $(PNR_CHECK) scripts/clock_report.tcl,$(PAUSE_BUILD))
+	$(call run_check,clock_report_TT,CHECK_DB=$(PAUSE_BUILD)/final.odb CHECK_SPEF=$(PAUSE_BUILD)/final.spef CHECK_CORNER=TT $(PNR_CHECK) scripts/clock_report.tcl,$(PAUSE_BUILD))
+	$(call run_check,clock_report_FF,CHECK_DB=$(PAUSE_BUILD)/final.odb CHECK_SPEF=$(PAUSE_BUILD)/final.spef CHECK_CORNER=FF $(PNR_CHECK) scripts/clock_report.tcl,$(PAUSE_BUILD))
+	$(call run_check,vt_report,CHECK_DB=$(PAUSE_BUILD)/final.odb $(PNR_CHECK) scripts/vt_report.tcl,$(PAUSE_BUILD))
+	$(call run_check,hold_buffers,CHECK_DB=$(PAUSE_BUILD)/final.odb HOLD_DETAIL=$(PAUSE_BUILD)/reports/hold_buffers_detail.rpt $(PNR_CHECK) scripts/hold_buffers.tcl,$(PAUSE_BUILD))
+	@mkdir -p $(PAUSE_BUILD)/checks
+	@$(call rvt_copy,$(PAUSE_BUILD)/final.v,$(PAUSE_BUILD)/checks/scan_netlist.v)
+	@printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(PAUSE_BUILD)/checks/scan_netlist.v tb/rxc_scan_tb.sv > $(PAUSE_BUILD)/checks/scan_sim.f
+	$(call run_sim,scan_sim,$(call simulate_netlist,$(PAUSE_BUILD)/checks/scan_sim.f,rxc_scan_tb) +chain_report=$(ECO_SCAN_REPORT),$(PAUSE_BUILD))
+	@$(call rvt_copy,$(PAUSE_BUILD)/final.v,$(PAUSE_BUILD)/checks/xcheck_netlist.v)
+	@printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(PAUSE_BUILD)/checks/xcheck_netlist.v $(PAUSE_SRC)/tb/rxc_xcheck_tb.sv > $(PAUSE_BUILD)/checks/xcheck.f
+	$(call run_sim,xcheck,$(call simulate_netlist,$(PAUSE_BUILD)/checks/xcheck.f,rxc_xcheck_tb),$(PAUSE_BUILD))
+	CHECK_DEF=$(PAUSE_BUILD)/final.def CHECK_SETTINGS=flow/settings.tcl openroad -no_splash -exit scripts/check_floorplan.tcl
+	$(MAKE) pause-spare-check
+
+# RTL and testbench checks of the release 1.3 copy.
+pause-bench: pause-src
+	signoff run $(PAUSE_CONFIG) --only lock,design,bench --out $(PAUSE_BUILD)/signoff_bench
+
+pause-signoff: pause-final pause-views pause-layers pause-check-views pause-own-checks
+	signoff run $(PAUSE_CONFIG) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf $(BUILD)

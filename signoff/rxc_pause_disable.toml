@@ -22,6 +22,36 @@ start = "build/spare_cells/final.def"
 keep = ["ports", "base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M5", "V4", "M6", "V5", "M7", "V6", "M8", "V7", "M9", "V8"]
 
+# ECO TARGETS
+# A metal-only fix adds, removes, moves and resizes no cell: spare cells
+# take the logic, and every pin change is in metal and vias.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# Rerouted nets, counted from the mapping in eco/pause_disable/mapping.tcl:
+# 16 new nets, 10 tie nets that lose spare inputs, the run term
+# u_frame_buffer.u_buffer_mgr._09508_, whose loads all move and which is
+# routed afresh to its one new load, and 13 tapped nets, which gain a
+# branch (three of them are also cut back from a pin that left them):
+# 16 + 10 + 1 + 13 = 40. Every other wire is held, so no neighbour is
+# allowed for.
+[[goal]]
+figure = "nets_rerouted"
+max = 40
+
 # HAND-OFF VIEWS
 # make pause-views writes them from the release 1.3 layout into
 # build/pause_disable/views, and the committed copies in eco/pause_disable/views

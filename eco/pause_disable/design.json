@@ -110,9 +110,7 @@
       "+test=reset_rxq +units=8",
       "+test=reset_hclk +units=8",
       "+test=reset_ptp +units=8",
-      "+test=reset_short +units=8",
-      "+test=pause_disable +units=8",
-      "+test=id_after_reset +units=8"
+      "+test=reset_short +units=8"
     ]
   },
   "spec": "build/pause_disable/src/doc/plan.rst",

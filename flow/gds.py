@@ -3,6 +3,14 @@ import sys
 
 import pya
 
+
+# This KLayout exits with status 0 on sys.exit("text"), so a failure prints
+# its message and exits with 1.
+def fail(message):
+    print(message, file=sys.stderr)
+    sys.exit(1)
+
+
 # KLayout passes routed_def, stream and top with -rd.
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 flavours = ["L", "R", "SL"]
@@ -31,7 +39,7 @@ options.lefdef_config.produce_regions = False
 layout = pya.Layout()
 layout.read(routed_def, options)
 if not layout.has_cell(top):
-    sys.exit(f"{top} is not in the DEF")
+    fail(f"{top} is not in the DEF")
 
 # CELLS
 # Each standard cell is emptied of what the LEF gave it and takes the kit's
@@ -69,10 +77,10 @@ foreign = [cell.name for cell in streamed.each_cell()
            if cell.name not in kit_names and cell.name not in macros and cell.name != top
            and not cell.name.startswith("VIA_")]
 if foreign:
-    sys.exit(f"no layout in the kit for {len(foreign)} cells, such as {', '.join(sorted(foreign)[:5])}")
+    fail(f"no layout in the kit for {len(foreign)} cells, such as {', '.join(sorted(foreign)[:5])}")
 tops = [cell.name for cell in streamed.top_cells()]
 if tops != [top]:
-    sys.exit(f"top cells {tops}, expected {top} alone")
+    fail(f"top cells {tops}, expected {top} alone")
 
 # No time stamps, so that the same DEF gives the same file.
 save = pya.SaveLayoutOptions()

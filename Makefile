@@ -356,7 +356,7 @@ bench:
 
 # The flow through placement fails on an unconstrained endpoint, an SDC line
 # that matches nothing, an illegal macro or an unconnected supply.
-ci: place equiv check-floorplan early selftest xcheck bench eco-bench
+ci: place equiv check-floorplan early selftest xcheck bench eco-bench pause-bench
 
 # ECO: PER-PORT DEFAULT PRIORITY
 # Release 1.0's sources and scripts stay as they are, and the stages above
@@ -610,12 +610,14 @@ spare-check-views: $(SPARE_VIEWS)/$(TOP)_ss.lib $(SPARE_VIEWS)/$(TOP)_ff.lib
 # Groups, cells by kind, area share, reach and tie-off, from the routed DEF.
 SPARE_CHECK_DEF ?= $(SPARE_BUILD)/final.def
 spare-check: $(SPARE_CHECK_DEF)
-	$(call run_check,spare_check,CHECK_DEF=$< CHECK_SETTINGS=flow/settings.tcl $(PNR_CHECK) scripts/check_spares.tcl,$(SPARE_BUILD))
+	$(call run_check,spare_check,SPARE_REACH=limit CHECK_DEF=$< CHECK_SETTINGS=flow/settings.tcl $(PNR_CHECK) scripts/check_spares.tcl,$(SPARE_BUILD))
 
-# The bad case, written by tests/cases/spare_reach/make_def.tcl, lacks a
-# group and has a spare output wired.
+# The first bad case, written by tests/cases/spare_reach/make_def.tcl, lacks
+# a group. The second, from tests/cases/spare_used/make_def.tcl, has a used
+# spare that drives nothing and one with an input on an undriven net.
 spare-check-selftest:
-	$(call expect_failure,spare_reach,CHECK_DEF=tests/cases/spare_reach/bad.def CHECK_SETTINGS=flow/settings.tcl $(PNR_CHECK) scripts/check_spares.tcl)
+	$(call expect_failure,spare_reach,SPARE_REACH=limit CHECK_DEF=tests/cases/spare_reach/bad.def CHECK_SETTINGS=flow/settings.tcl $(PNR_CHECK) scripts/check_spares.tcl)
+	$(call expect_failure,spare_used,SPARE_REACH=report CHECK_DEF=tests/cases/spare_used/bad.def CHECK_SETTINGS=flow/settings.tcl $(PNR_CHECK) scripts/check_spares.tcl)
 
 # OWN CHECKS ON THE RELEASE 1.2 LAYOUT
 # The chains are release 1.1's, so the scan shift reads its chain report.

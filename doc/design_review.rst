@@ -171,3 +171,39 @@ before work on it began, and the request was fixed for each finding.
      - low
      - The path's own slack on both layouts, with the difference traced.
      - the release 1.2 record (run 10)
+
+Review of the metal-only fix
+----------------------------
+
+The change request for the metal-only fix (release 1.3) was reviewed
+before work on it began, and the request was fixed for each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M-1
+     - The fix taps ``port_enable[p]``, which runs over 100 um from the register block and has wires on M5 to M7.  An incremental route, or the ECO round of the sign-off command's notes, destroys the whole wiring of a net whose pins change, so the kept upper layers fail or the net is forced onto M2 to M4 and its delay to its other loads changes.
+     - high
+     - A tapped net keeps its wiring and gains a branch to a pin on its M2 to M4 wiring near the spares, routed in a scratch session with every other net held and spliced back.  Only new nets, tie nets that lose pins and nets that lose all their loads are routed afresh, and those must have no wire above M4.  A pin that leaves a kept net is cut and the dead stub pruned, never past M4.
+     - the frozen check's kept layers and nets rerouted in the release 1.3 sign-off, the layer comparison of the two GDS files, and the arrival time at the tapped nets' other loads (run 11 record)
+   * - M-2
+     - A test that expects 0x5258_4302 from ``ID`` in the first cycle after ``core_rst_n`` or ``hresetn`` fails on the RTL and on the netlist, since the specification gives ERROR or a transfer not taken there.
+     - medium
+     - The read is swept from the first cycle after each reset to the first transfer taken, expecting the specified outcome before it and the revision on it.
+     - the reset_core and reset_hclk runs of the release 1.3 bench, and gate simulation in its sign-off
+   * - M-3
+     - Release 1.2's routed netlist has scan flops, lockup latches and spare flops with no partner in a synthesized netlist, so listing changed registers against it fails or names every register.
+     - medium
+     - The changed registers are listed against release 1.1's synthesized netlist, which release 1.2 signs off with.
+     - ``make pause-registers``: the five PAUSE registers and two bits of the staged read word (run 11 record)
+   * - M-4
+     - The spare check measured reach to a group's centre, while a group's cells spread over up to 6.2 um and the legalizer moved six by up to 4.2 um, so one kind could lie about 32 um away.
+     - low
+     - The spare check gives the largest distance from a core site to the nearest free spare of each kind, on releases 1.2 and 1.3, and a kind beyond 30 um on release 1.2 is stated in the README.
+     - the spare check's figures by kind in the run 11 record

@@ -673,6 +673,107 @@ make builds the views of release 1.2 into ``build/spare_cells/views`` with
 ``make spare-views``, as it builds release 1.0's with ``make views`` and
 release 1.1's with ``make eco-views``.
 
+Release 1.3
+-----------
+
+Release 1.3 holds ``pause_req[p]`` low while ``CTRL.PORT_EN[p]`` is 0 and
+reads revision 2 in ``ID`` (0x5258_4302).  It is a metal-only fix on
+release 1.2's routed layout: eighteen spare cells are wired into the
+logic, and no cell is added, removed, moved or resized.  The specification
+gives the PAUSE rule with its cycle and the fields and revisions of
+``ID``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.3 against release 1.2
+   * - cells, their places and the fill
+     - unchanged (the sign-off's frozen check of run 11: none added, removed, moved or resized)
+   * - masks made again
+     - M2, V1, V2, M3, V3 and M4 (``make pause-layers``, run 11)
+   * - masks kept
+     - every base layer, V0, M1, and V4 to M7 with their pin and label layers
+   * - outline, pins, pin order, clock trees
+     - unchanged (frozen check of run 11)
+   * - abstract LEF
+     - the same pins and shapes as release 1.2's, with the supply pins earlier in the file
+   * - clocks, resets, supplies, port budgets, SDC of each mode
+     - unchanged
+   * - scan
+     - release 1.1's 24 chains; no spare flop is used
+   * - register map
+     - ``ID`` reads 0x5258_4302; PAUSE follows ``PORT_EN``
+   * - timing models
+     - rewritten from the release 1.3 layout, in ``eco/pause_disable/views``
+
+The fix uses these spares, and every other cell of the 68 groups stays
+tied low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - used
+   * - g26
+     - INVx1 x1, NOR2x1 x2
+   * - g33
+     - NOR2x1 x2, INVx1 x2, NAND2x1 x1, OAI22x1 x1
+   * - g34
+     - none
+   * - g35
+     - NAND2x1 x2, OAI22x1 x2, INVx1 x1, BUFx2, BUFx8
+   * - g36
+     - INVx1 x1, NAND2x1 x1
+
+The spare check measures, on each layout, the largest distance from a core
+site to the nearest free spare of each kind, to the cell's centre and
+around the macros and halos.  On release 1.2 every kind is within 28 um.
+On release 1.3 six kinds are farther than 30 um near groups g33 and g35,
+which the fix used, and a later fix there must reach for a farther group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - release 1.2
+     - release 1.3
+   * - NAND2x1
+     - 27.0 um
+     - 41.0 um
+   * - NOR2x1
+     - 27.0 um
+     - 32.0 um
+   * - INVx1
+     - 27.0 um
+     - 35.0 um
+   * - AOI22x1
+     - 27.0 um
+     - 27.0 um
+   * - OAI22x1
+     - 27.0 um
+     - 40.0 um
+   * - XOR2x1, SDFHx1
+     - 28.0 um
+     - 28.0 um
+   * - BUFx2
+     - 28.0 um
+     - 40.0 um
+   * - BUFx8
+     - 28.0 um
+     - 39.0 um
+
+A fix here showed what its wires cost.  An x1 spare gate driving 20 to
+40 um of M2 to M4 took 60 to 150 ps at SS, far more than the 30 ps that
+release 1.2's notes estimated, and a first mapping that put two gates on a
+late path missed setup.  A fix should join the logic where the signal
+arrives early, put its gates in the group nearest the register, and use a
+group's buffers on nets longer than about 30 um, where x1 drivers break the
+slew limit.
+
+make builds the views of release 1.3 into ``build/pause_disable/views``
+with ``make pause-views``.
+
 Estimates
 ---------
 

@@ -42,15 +42,17 @@ figure = "cells_resized"
 max = 0
 
 # Rerouted nets, counted from the mapping in eco/pause_disable/mapping.tcl:
-# 16 new nets, 10 tie nets that lose spare inputs, the run term
+# 18 new nets, 10 tie nets that lose spare inputs, the run term
 # u_frame_buffer.u_buffer_mgr._09508_, whose loads all move and which is
 # routed afresh to its one new load, and 13 tapped nets, which gain a
 # branch (three of them are also cut back from a pin that left them):
-# 16 + 10 + 1 + 13 = 40. Every other wire is held, so no neighbour is
-# allowed for.
+# 18 + 10 + 1 + 13 = 42. Every other wire is held, so no neighbour is
+# allowed for. The first mapping had 16 new nets and a bound of 40; its
+# layout broke the slew limit on two long nets, and the two buffers that
+# now drive them add two nets.
 [[goal]]
 figure = "nets_rerouted"
-max = 40
+max = 42
 
 # HAND-OFF VIEWS
 # make pause-views writes them from the release 1.3 layout into

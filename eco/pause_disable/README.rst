@@ -124,10 +124,10 @@ as ``route.tcl`` finds it (``reports/fix_taps.rpt``, run 11).
      - ``net39`` M4 10.5 um
    * - ``pause_req[4]``
      - ``_21009_``, AO32 ``_37085_`` B1, AND3 ``_35775_`` B
-     - B1 and B on ``fix_run4`` = NOR(``net2528``, ``_00101_``)
-     - g33 OAI22x1 ``spare_g33_oai22_1`` (inputs paired as a NOR)
-     - 21.6 um
-     - ``_00101_`` M4 38.3 um, ``net2528`` as above
+     - B1 and B on ``fix_run4`` = NOR(``net2528``, ``fix_enable4_n``), ``fix_enable4_n`` = ``_00101_`` buffered
+     - g33 OAI22x1 ``spare_g33_oai22_1`` (inputs paired as a NOR), g35 BUFx2 ``spare_g35_bufx2_0``
+     - 21.6 um, 38.9 um from g35 to g33
+     - ``_00101_`` M3 0.0 um at g35, ``net2528`` as above
    * - ``stage_words[0][0]``
      - ``eco_949053_Y``, OAI22 ``eco_16045_``
      - D on ``fix_id_bit0_next`` = ``eco_949053_Y`` and ``fix_id_read_n``
@@ -142,8 +142,8 @@ as ``route.tcl`` finds it (``reports/fix_taps.rpt``, run 11).
      - ``eco_948998_Y`` M4 11.1 um
    * - both ID bits
      - 
-     - ``fix_id_read_n`` = NAND(select, valid), select = NOR(NAND(``eco_948869_Y``, ``eco_948763_Y``), NAND(``_01972_``, ``_01973_``)), valid = not ``net21498``
-     - g35 NAND2x1 ``spare_g35_nand2_0`` and ``spare_g35_nand2_1``, OAI22x1 ``spare_g35_oai22_1`` (as a NOR) and ``spare_g35_oai22_0`` (as a NAND), INVx1 ``spare_g35_inv_0``
+     - ``fix_id_read_n`` = NAND(select, valid), buffered; select = NOR(NAND(``eco_948869_Y``, ``eco_948763_Y``), NAND(``_01972_``, ``_01973_``)), valid = not ``net21498``
+     - g35 NAND2x1 ``spare_g35_nand2_0`` and ``spare_g35_nand2_1``, OAI22x1 ``spare_g35_oai22_1`` (as a NOR) and ``spare_g35_oai22_0`` (as a NAND), INVx1 ``spare_g35_inv_0``, BUFx8 ``spare_g35_bufx8_0``
      - 38.9 um to g33, 54.3 um to g36
      - ``eco_948869_Y`` M3 8.6 um, ``eco_948763_Y`` M3 8.7 um, ``_01972_`` M4 12.6 um, ``_01973_`` M2 19.6 um, ``net21498`` M3 8.4 um
 
@@ -182,7 +182,7 @@ the edited DEF.
   reach M5.
 
 Every net of the fix lies in one of these sets, and the sign-off counts the
-rerouted nets against the 40 of the mapping.
+rerouted nets against the 42 of the mapping.
 
 Spares used and left
 --------------------
@@ -200,8 +200,8 @@ Spares used and left
      - INVx1 x1, NOR2x1 x2
      - NAND2x1 x2, INVx1, AOI22x1 x2, OAI22x1 x2, XOR2x1, BUFx2, BUFx8, SDFHx1
    * - g35
-     - NAND2x1 x2, OAI22x1 x2, INVx1 x1
-     - NOR2x1 x2, INVx1, AOI22x1 x2, XOR2x1, BUFx2, BUFx8, SDFHx1
+     - NAND2x1 x2, OAI22x1 x2, INVx1 x1, BUFx2, BUFx8
+     - NOR2x1 x2, INVx1, AOI22x1 x2, XOR2x1, SDFHx1
    * - g36
      - INVx1 x1, NAND2x1 x1
      - NAND2x1, NOR2x1 x2, INVx1, AOI22x1 x2, OAI22x1 x2, XOR2x1, BUFx2, BUFx8, SDFHx1
@@ -209,6 +209,9 @@ Spares used and left
      - none
      - all
 
-Sixteen of the 952 spare gates and flops are used, and every cell of a
+Eighteen of the 952 spare gates and flops are used, and every cell of a
 used group that the fix leaves is still tied low by its group's ties.  No
-hold buffer was needed, and no spare buffer was used.
+hold buffer was needed.  The two spare buffers of g35 drive the two long
+nets of the fix: with the x1 register output and the x1 OAI22 driving them
+directly, the first layout of the make stages had slews of 463 ps and
+436 ps at SS against the limit of 320 ps.

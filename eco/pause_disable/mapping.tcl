@@ -70,9 +70,9 @@ set connections {
     spare_g33_inv_0 A fix_run1
     spare_g33_inv_0 Y fix_run1_n
     spare_g33_oai22_1 A1 net2528
-    spare_g33_oai22_1 A2 _00101_
+    spare_g33_oai22_1 A2 fix_enable4_n
     spare_g33_oai22_1 B1 net2528
-    spare_g33_oai22_1 B2 _00101_
+    spare_g33_oai22_1 B2 fix_enable4_n
     spare_g33_oai22_1 Y fix_run4
 
     spare_g26_inv_0 A u_frame_buffer.u_buffer_mgr._09508_
@@ -101,7 +101,11 @@ set connections {
     spare_g35_oai22_0 A2 fix_id_select
     spare_g35_oai22_0 B1 fix_id_valid
     spare_g35_oai22_0 B2 fix_id_valid
-    spare_g35_oai22_0 Y fix_id_read_n
+    spare_g35_oai22_0 Y fix_id_read_n_local
+    spare_g35_bufx8_0 A fix_id_read_n_local
+    spare_g35_bufx8_0 Y fix_id_read_n
+    spare_g35_bufx2_0 A _00101_
+    spare_g35_bufx2_0 Y fix_enable4_n
 
     spare_g33_nand2_0 A eco_949053_Y
     spare_g33_nand2_0 B fix_id_read_n

@@ -692,7 +692,7 @@ $(PAUSE_BUILD)/eco_registers.txt: $(BUILD)/stamps/pause_registers.sum
 # wiring back and prunes the dead stubs.
 FIX_ENV = START_BUILD=$(SPARE_BUILD) FIX_BUILD=$(PAUSE_BUILD)
 .PHONY: pause-edit pause-route pause-final pause-layers pause-views pause-check-views pause-own-checks pause-spare-check pause-signoff
-pause: pause-final pause-views pause-layers
+pause: pause-registers pause-final pause-views pause-layers
 pause-edit: $(PAUSE_BUILD)/fix_edit.odb
 pause-route: $(PAUSE_BUILD)/fix_spliced.def
 pause-final: $(PAUSE_BUILD)/final.gds $(PAUSE_BUILD)/final.png
@@ -803,7 +803,7 @@ pause-check-views: $(PAUSE_VIEWS)/$(TOP)_ss.lib $(PAUSE_VIEWS)/$(TOP)_ff.lib
 pause-spare-check: $(PAUSE_BUILD)/final.def
 	$(call run_check,spare_check,SPARE_REACH=report CHECK_DEF=$< CHECK_SETTINGS=flow/settings.tcl $(PNR_CHECK) scripts/check_spares.tcl,$(PAUSE_BUILD))
 
-pause-own-checks: pause-final
+pause-own-checks: pause-final pause-src
 	$(call run_check,clock_report_SS,CHECK_DB=$(PAUSE_BUILD)/final.odb CHECK_SPEF=$(PAUSE_BUILD)/final.spef CHECK_CORNER=SS $(PNR_CHECK) scripts/clock_report.tcl,$(PAUSE_BUILD))
 	$(call run_check,clock_report_TT,CHECK_DB=$(PAUSE_BUILD)/final.odb CHECK_SPEF=$(PAUSE_BUILD)/final.spef CHECK_CORNER=TT $(PNR_CHECK) scripts/clock_report.tcl,$(PAUSE_BUILD))
 	$(call run_check,clock_report_FF,CHECK_DB=$(PAUSE_BUILD)/final.odb CHECK_SPEF=$(PAUSE_BUILD)/final.spef CHECK_CORNER=FF $(PNR_CHECK) scripts/clock_report.tcl,$(PAUSE_BUILD))
@@ -823,7 +823,7 @@ pause-own-checks: pause-final
 pause-bench: pause-src
 	signoff run $(PAUSE_CONFIG) --only lock,design,bench --out $(PAUSE_BUILD)/signoff_bench
 
-pause-signoff: pause-final pause-views pause-layers pause-check-views pause-own-checks
+pause-signoff: pause-registers pause-final pause-views pause-layers pause-check-views pause-own-checks
 	signoff run $(PAUSE_CONFIG) $(SIGNOFF_FLAGS)
 
 clean:

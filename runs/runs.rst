@@ -131,3 +131,14 @@ cross-domain and functional repairs.
      - 15,971
      - 2.64% (1.01, 1.03, 0.42, 0.18)
      - `release 1.2 <10-release-1.2.rst>`_
+   * - 11
+     - ``13669df``, ``9bbb473``
+     - sign-off of four releases from one clean build, in two parts: release 1.0, 1.1, 1.2 and 1.3 SIGNOFF PASS
+     - +52.3
+     - 0
+     - +1.5 (shift, FF)
+     - none
+     - 0
+     - 15,971
+     - 2.64% (1.01, 1.03, 0.42, 0.18)
+     - `release 1.3 <11-release-1.3.rst>`_

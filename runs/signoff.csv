@@ -20,6 +20,27 @@ rxc,setup_slack_ns,0.087009
 rxc,synth_cells,87582
 rxc,timed_endpoints,95197
 rxc,wire_length_um,978529
+rxc_pause_disable,bench_classified_mpps,20.833
+rxc_pause_disable,bench_cycles,26675
+rxc_pause_disable,bench_decision_latency_max,70
+rxc_pause_disable,bench_key_backlog_max,5
+rxc_pause_disable,bench_key_wait_max,148
+rxc_pause_disable,bench_offered_mpps,20.833
+rxc_pause_disable,bench_window_end_ns,17585
+rxc_pause_disable,bench_window_start_ns,7505
+rxc_pause_disable,cell_area_um2,15971.3
+rxc_pause_disable,core_area_um2,63160.6
+rxc_pause_disable,die_area_um2,65395.4
+rxc_pause_disable,excepted_endpoints,1927
+rxc_pause_disable,exceptions,25
+rxc_pause_disable,hold_slack_ns,0.00153
+rxc_pause_disable,max_delays_ns,8.4445
+rxc_pause_disable,period_ns,0.8889
+rxc_pause_disable,power_mw,117.749
+rxc_pause_disable,setup_slack_ns,0.05228
+rxc_pause_disable,synth_cells,87143
+rxc_pause_disable,timed_endpoints,95277
+rxc_pause_disable,wire_length_um,1.0042e+06
 rxc_port_prio,bench_classified_mpps,20.833
 rxc_port_prio,bench_cycles,26675
 rxc_port_prio,bench_decision_latency_max,70

@@ -71,8 +71,8 @@ The first mapping put an inverter and a NOR between each old next-state
 net and its D pin.  Two x1 gates and 40 um of wire on the late free-count
 path cost up to 165 ps, and ``pause_req[4]`` missed setup at SS by
 28.8 ps; the same structure on ID bit 0, with its gates in two groups,
-missed by 69.6 ps.  Both were judged on trial layouts before the goals
-were used and are not committed.
+missed by 69.6 ps.  Both came from trial layouts made before the goals
+were committed, and neither mapping was kept.
 
 The ID bits change at their D pins.  A read of word 0 (``access_valid``
 high, ``access_write`` low, ``access_addr[6:2]`` zero) drives
@@ -150,7 +150,8 @@ as ``route.tcl`` finds it (``reports/fix_taps.rpt``, run 11).
 The pause registers of ports 0, 1 and 4 use g33, the nearest complete
 group (about 20 um), where the enables of ports 0 and 1 pass within 5 um.
 Ports 2 and 3 use g26, because ``net2528`` may be tapped in one group only
-(see below) and g33's other cells failed routing (see the run 11 record);
+(see below) and g33's AOI22 cells and one OAI22 could not be routed to
+with every other wire held (see the run 11 record);
 g26 lies 14 and 11 um from their enables, and its inverter makes the run
 term afresh from ``_09508_``, whose old loads have all moved.  The run
 term's own net ``_09508_`` is therefore routed afresh, from its driver to

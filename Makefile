@@ -4,13 +4,14 @@ BUILD ?= build/$(DESIGN)
 MATCH_UNITS ?= 8
 RTL_FILES ?= rtl/rxc_pkg.sv $(filter-out rtl/rxc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FLOW_SDC ?= constraints/flow.sdc
+FLOW_SETTINGS ?=
 FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_DIR ?= /opt/signoff
 MACROS := fakeram7_64x256 fakeram_256x128 fakeram7_256x32
 
 include tools/tools.mk
 
-export FLOW_HOME SIGNOFF_DIR TOP MATCH_UNITS MACROS RTL_FILES
+export FLOW_HOME SIGNOFF_DIR TOP MATCH_UNITS MACROS RTL_FILES FLOW_SETTINGS
 export BUILD_DIR := $(BUILD)
 export NETLIST := $(BUILD)/synth.v
 export SDC_FILE := $(FLOW_SDC)
@@ -59,49 +60,60 @@ $(BUILD)/synth.v: $(BUILD)/stamps/synth.sum
 	$(call run_stage,synth,$(SYNTH))
 
 # FLOORPLAN
-INPUTS_floorplan = $(BUILD)/synth.v flow/settings.tcl flow/floorplan.tcl flow/pdn.tcl
+INPUTS_floorplan = $(BUILD)/synth.v flow/settings.tcl $(FLOW_SETTINGS) flow/floorplan.tcl flow/pdn.tcl
 WORDS_floorplan = $(PNR) $(PNR_VERSION)
 $(BUILD)/stamps/floorplan.sum: $(BUILD)/synth.v
 $(BUILD)/floorplan.odb: $(BUILD)/stamps/floorplan.sum
 	$(call run_stage,floorplan,$(PNR) flow/floorplan.tcl)
 
 # SCAN FLOPS
-INPUTS_scan_swap = $(BUILD)/floorplan.odb flow/settings.tcl flow/scan_swap.tcl
+INPUTS_scan_swap = $(BUILD)/floorplan.odb flow/settings.tcl $(FLOW_SETTINGS) flow/scan_swap.tcl
 WORDS_scan_swap = $(WORDS_floorplan)
 $(BUILD)/stamps/scan_swap.sum: $(BUILD)/floorplan.odb
 $(BUILD)/scan_swap.odb: $(BUILD)/stamps/scan_swap.sum
 	$(call run_stage,scan_swap,$(PNR) flow/scan_swap.tcl)
 
 # GLOBAL PLACEMENT
-INPUTS_place = $(BUILD)/scan_swap.odb $(FLOW_SDC) flow/settings.tcl flow/place.tcl
+INPUTS_place = $(BUILD)/scan_swap.odb $(FLOW_SDC) flow/settings.tcl $(FLOW_SETTINGS) flow/place.tcl
 WORDS_place = $(WORDS_floorplan)
 $(BUILD)/stamps/place.sum: $(BUILD)/scan_swap.odb
 $(BUILD)/place_global.odb: $(BUILD)/stamps/place.sum
 	$(call run_stage,place,$(PNR) flow/place.tcl)
 
 # SCAN CHAINS
-INPUTS_scan_stitch = $(BUILD)/place_global.odb flow/settings.tcl flow/scan_stitch.tcl
+INPUTS_scan_stitch = $(BUILD)/place_global.odb flow/settings.tcl $(FLOW_SETTINGS) flow/scan_stitch.tcl
 WORDS_scan_stitch = $(WORDS_floorplan)
 $(BUILD)/stamps/scan_stitch.sum: $(BUILD)/place_global.odb
 $(BUILD)/scan_stitch.odb: $(BUILD)/stamps/scan_stitch.sum
 	$(call run_stage,scan_stitch,$(PNR) flow/scan_stitch.tcl)
 
 # LEGALIZE AND REPAIR
-INPUTS_repair = $(BUILD)/scan_stitch.odb $(FLOW_SDC) flow/settings.tcl flow/repair.tcl
+INPUTS_repair = $(BUILD)/scan_stitch.odb $(FLOW_SDC) flow/settings.tcl $(FLOW_SETTINGS) flow/repair.tcl
 WORDS_repair = $(WORDS_floorplan)
 $(BUILD)/stamps/repair.sum: $(BUILD)/scan_stitch.odb
 $(BUILD)/place.odb $(BUILD)/place.def $(BUILD)/place.v &: $(BUILD)/stamps/repair.sum
 	$(call run_stage,repair,$(PNR) flow/repair.tcl)
 
+# SPARE GROUPS
+# A design that has its spare cells from the start places them here, before
+# the clock tree, and CTS_START names the result.
+INPUTS_spares = $(BUILD)/place.odb $(FLOW_SDC) flow/settings.tcl $(FLOW_SETTINGS) flow/spares.tcl eco/spare_cells/groups.tcl
+WORDS_spares = $(WORDS_floorplan)
+$(BUILD)/stamps/spares.sum: $(BUILD)/place.odb
+$(BUILD)/spares.odb $(BUILD)/spares.def &: $(BUILD)/stamps/spares.sum
+	$(call run_stage,spares,$(PNR) flow/spares.tcl)
+
 # CLOCK TREE, TIMING AND HOLD REPAIR
-INPUTS_cts = $(BUILD)/place.odb $(FLOW_SDC) flow/settings.tcl flow/timing_reports.tcl flow/cts.tcl $(wildcard $(FLOW_HOOKS)/cts.tcl)
+CTS_START ?= $(BUILD)/place.odb
+export CTS_START
+INPUTS_cts = $(CTS_START) $(FLOW_SDC) flow/settings.tcl $(FLOW_SETTINGS) flow/timing_reports.tcl flow/cts.tcl $(wildcard $(FLOW_HOOKS)/cts.tcl)
 WORDS_cts = $(WORDS_floorplan)
-$(BUILD)/stamps/cts.sum: $(BUILD)/place.odb
+$(BUILD)/stamps/cts.sum: $(CTS_START)
 $(BUILD)/cts.odb $(BUILD)/cts.def &: $(BUILD)/stamps/cts.sum
 	$(call run_stage,cts,$(PNR) flow/cts.tcl)
 
 # ROUTING AND FILL
-INPUTS_route = $(BUILD)/cts.odb $(FLOW_SDC) flow/settings.tcl flow/timing_reports.tcl flow/route.tcl $(wildcard $(FLOW_HOOKS)/route*.tcl)
+INPUTS_route = $(BUILD)/cts.odb $(FLOW_SDC) flow/settings.tcl $(FLOW_SETTINGS) flow/timing_reports.tcl flow/route.tcl $(wildcard $(FLOW_HOOKS)/route*.tcl)
 WORDS_route = $(WORDS_floorplan)
 $(BUILD)/stamps/route.sum: $(BUILD)/cts.odb
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef &: $(BUILD)/stamps/route.sum
@@ -146,7 +158,8 @@ $(VIEWS)/$(TOP).lef: $(BUILD)/final.odb flow/settings.tcl flow/abstract.tcl
 
 # Each mode's SDC names the reference pins of this layout in place of the
 # helper that finds them.
-$(VIEWS)/$(TOP)_%.sdc: constraints/%.sdc $(BUILD)/final.odb $(BUILD)/final.spef flow/settings.tcl flow/handoff_sdc.tcl
+VIEW_SDC_DIR ?= constraints
+$(VIEWS)/$(TOP)_%.sdc: $(VIEW_SDC_DIR)/%.sdc $(BUILD)/final.odb $(BUILD)/final.spef flow/settings.tcl flow/handoff_sdc.tcl
 	@mkdir -p $(@D)
 	$(call run_stage,views_sdc_$*,VIEW_SDC=$< VIEW_OUTPUT=$@ $(PNR_CHECK) flow/handoff_sdc.tcl)
 
@@ -208,7 +221,7 @@ define run_check
 endef
 
 clock-report: $(CHECK_DB)
-	$(call run_check,clock_report_$(CHECK_CORNER),CHECK_DB=$< CHECK_CORNER=$(CHECK_CORNER) CHECK_SPEF=$(CHECK_SPEF) $(PNR_CHECK) scripts/clock_report.tcl)
+	$(call run_check,clock_report_$(CHECK_CORNER),CHECK_DB=$< CHECK_CORNER=$(CHECK_CORNER) CHECK_SPEF=$(CHECK_SPEF) CHECK_SDC=$(VIEW_SDC_DIR)/func.sdc $(PNR_CHECK) scripts/clock_report.tcl)
 
 vt-report: $(CHECK_DB)
 	$(call run_check,vt_report,CHECK_DB=$< $(PNR_CHECK) scripts/vt_report.tcl)
@@ -217,7 +230,7 @@ hold-report: $(CHECK_DB)
 	$(call run_check,hold_buffers,CHECK_DB=$< HOLD_DETAIL=$(BUILD)/reports/hold_buffers_detail.rpt $(PNR_CHECK) scripts/hold_buffers.tcl)
 
 # Each timing model against timing of the routed layout at its own corner.
-VIEW_CHECK = CHECK_DB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/final.spef $(PNR_CHECK) scripts/check_views.tcl
+VIEW_CHECK = CHECK_DB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/final.spef CHECK_SDC=$(VIEW_SDC_DIR)/func.sdc $(PNR_CHECK) scripts/check_views.tcl
 
 check-views: $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib
 	$(call run_check,check_views_SS,CHECK_CORNER=SS CHECK_LIBERTY=$(VIEWS)/$(TOP)_ss.lib $(VIEW_CHECK))
@@ -229,6 +242,8 @@ check-views: $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib
 # names a netlist.
 SCAN_NETLIST ?= $(firstword $(wildcard $(BUILD)/final.v) $(BUILD)/place.v)
 XCHECK_NETLIST ?=
+XCHECK_TB ?= tb/rxc_xcheck_tb.sv
+XCHECK_ARGS ?=
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SRAM_MODELS := $(sort $(wildcard sim/*.sv))
 CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -265,8 +280,8 @@ ifeq ($(XCHECK_NETLIST),)
 	$(call run_sim,xcheck,$(call simulate,$(BUILD)/checks/xcheck.f,rxc_xcheck_tb))
 else
 	@$(call rvt_copy,$<,$(BUILD)/checks/xcheck_netlist.v)
-	@printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(BUILD)/checks/xcheck_netlist.v tb/rxc_xcheck_tb.sv > $(BUILD)/checks/xcheck.f
-	$(call run_sim,xcheck,$(call simulate_netlist,$(BUILD)/checks/xcheck.f,rxc_xcheck_tb))
+	@printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(BUILD)/checks/xcheck_netlist.v $(XCHECK_TB) > $(BUILD)/checks/xcheck.f
+	$(call run_sim,xcheck,$(call simulate_netlist,$(BUILD)/checks/xcheck.f,rxc_xcheck_tb) $(XCHECK_ARGS))
 endif
 
 # SELF TESTS
@@ -314,7 +329,8 @@ xcheck-selftest:
 check-views-selftest: $(VIEWS)/$(TOP)_ss.lib
 	$(call expect_failure,views_corner,CHECK_CORNER=FF CHECK_LIBERTY=$< $(VIEW_CHECK))
 
-selftest: check-floorplan-selftest clock-report-selftest vt-report-selftest hold-report-selftest scan-sim-selftest xcheck-selftest spare-check-selftest
+selftest: check-floorplan-selftest clock-report-selftest vt-report-selftest hold-report-selftest scan-sim-selftest xcheck-selftest spare-check-selftest \
+    spare-access-selftest derive-sdc-selftest
 
 # The placed netlist, with its scan chains, against the RTL in functional mode.
 equiv: $(BUILD)/place.v
@@ -356,7 +372,8 @@ bench:
 
 # The flow through placement fails on an unconstrained endpoint, an SDC line
 # that matches nothing, an illegal macro or an unconnected supply.
-ci: place equiv check-floorplan early selftest xcheck bench eco-bench pause-bench
+ci: place equiv check-floorplan early selftest xcheck bench eco-bench pause-bench \
+    grade-place grade-equiv grade-early grade-check-floorplan grade-bench
 
 # ECO: PER-PORT DEFAULT PRIORITY
 # Release 1.0's sources and scripts stay as they are, and the stages above
@@ -619,6 +636,12 @@ spare-check-selftest:
 	$(call expect_failure,spare_reach,SPARE_REACH=limit CHECK_DEF=tests/cases/spare_reach/bad.def CHECK_SETTINGS=flow/settings.tcl $(PNR_CHECK) scripts/check_spares.tcl)
 	$(call expect_failure,spare_used,SPARE_REACH=report CHECK_DEF=tests/cases/spare_used/bad.def CHECK_SETTINGS=flow/settings.tcl $(PNR_CHECK) scripts/check_spares.tcl)
 
+# The bad case, cut by tests/cases/spare_access/make_def.tcl from release
+# 1.2's routed layout, holds g33, whose outputs tie wires cover.
+.PHONY: spare-access-selftest
+spare-access-selftest:
+	$(call expect_failure,spare_access,CHECK_DEF=tests/cases/spare_access/bad.def $(PNR_CHECK) scripts/check_spare_access.tcl)
+
 # OWN CHECKS ON THE RELEASE 1.2 LAYOUT
 # The chains are release 1.1's, so the scan shift reads its chain report.
 spare-own-checks: spare-final
@@ -825,6 +848,122 @@ pause-bench: pause-src
 
 pause-signoff: pause-registers pause-final pause-views pause-layers pause-check-views pause-own-checks
 	signoff run $(PAUSE_CONFIG) $(SIGNOFF_FLAGS)
+
+# 1.25 GHZ GRADE
+# Release 2.0 is release 1.3's function implemented afresh from synthesis
+# with core_clk at 800 ps and hclk at 3,200 ps. Its sources are a copy with
+# the patches of releases 1.1 and 1.3 and then the grade's own, in grade/.
+# Its constraints are written from the release's by replacing each figure
+# that a period sets, and its stages are the flow above, run by make again
+# with the grade's build folder, sources, constraints and settings.
+GRADE_DIR := grade
+GRADE_BUILD := build/grade
+GRADE_SRC := $(GRADE_BUILD)/src
+GRADE_SDC := $(GRADE_BUILD)/constraints
+GRADE_PATCHES := $(PAUSE_PATCHES) $(sort $(wildcard $(GRADE_DIR)/*.patch))
+GRADE_RTL := $(addprefix $(GRADE_SRC)/,$(RTL_FILES))
+GRADE_CONFIG := signoff/rxc_1g25.toml
+GRADE_VIEWS := $(GRADE_BUILD)/views
+GRADE_PERIOD_NS := 0.8
+GRADE_MAKE = $(MAKE) BUILD=$(GRADE_BUILD) RTL_FILES="$(GRADE_RTL)" FLOW_SDC=$(GRADE_SDC)/flow.sdc \
+    FLOW_SETTINGS=$(GRADE_DIR)/settings.tcl CTS_START=$(GRADE_BUILD)/spares.odb
+
+# The rules below serve the top call of make, not the grade's own.
+ifneq ($(BUILD),$(GRADE_BUILD))
+.PHONY: grade grade-src grade-sdc grade-synth grade-place grade-route grade-final grade-views grade-check-views
+.PHONY: grade-equiv grade-early grade-check-floorplan grade-bench grade-own-checks grade-spare-check grade-spare-access
+.PHONY: grade-sdc-diff grade-signoff derive-sdc-selftest
+grade: grade-final grade-views grade-sdc-diff
+grade-src: $(GRADE_SRC)/.patched
+grade-sdc: $(GRADE_SDC)/flow.sdc $(GRADE_SDC)/func.sdc $(GRADE_SDC)/shift.sdc
+
+INPUTS_grade_src = $(ECO_COPIED) $(GRADE_PATCHES)
+WORDS_grade_src = $(GRADE_PATCHES)
+$(GRADE_SRC)/.patched: $(BUILD)/stamps/grade_src.sum
+	@rm -rf $(GRADE_SRC)
+	@mkdir -p $(GRADE_SRC)
+	@cp --parents $(ECO_COPIED) $(GRADE_SRC)/
+	@for patch in $(GRADE_PATCHES); do \
+	    patch -s -p1 -d $(GRADE_SRC) --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@touch $@
+	@echo "grade-src: $(words $(GRADE_PATCHES)) patches applied in $(GRADE_SRC)"
+
+# Each figure of grade/sdc_figures.txt must appear exactly as often as it
+# says, so an edit of a release's SDC that adds or drops one stops here.
+$(GRADE_SDC)/%.sdc: constraints/%.sdc $(GRADE_DIR)/sdc_figures.txt flow/derive_sdc.tcl
+	@mkdir -p $(@D)
+	tclsh flow/derive_sdc.tcl $(GRADE_DIR)/sdc_figures.txt $< $@
+
+# The bad case holds one more bound of one core period than the table lists.
+derive-sdc-selftest:
+	@mkdir -p $(BUILD)/selftest/derive_sdc
+	@{ cat constraints/func.sdc; echo 'set_max_delay 888.9 -ignore_clock_latency -from [get_ports scan_en]'; } > $(BUILD)/selftest/derive_sdc/func.sdc
+	$(call expect_failure,derive_sdc,tclsh flow/derive_sdc.tcl $(GRADE_DIR)/sdc_figures.txt $(BUILD)/selftest/derive_sdc/func.sdc $(BUILD)/selftest/derive_sdc/out.sdc)
+
+grade-synth: grade-src grade-sdc
+	$(GRADE_MAKE) synth
+
+grade-place: grade-src grade-sdc
+	$(GRADE_MAKE) place
+
+grade-route: grade-src grade-sdc
+	$(GRADE_MAKE) route
+
+grade-final: grade-src grade-sdc
+	$(GRADE_MAKE) final
+
+# The placed netlist with its chains against the grade's copy.
+grade-equiv: grade-place
+	$(GRADE_MAKE) equiv
+
+grade-early: grade-place
+	signoff run $(GRADE_CONFIG) --early $(GRADE_BUILD)/place.def
+
+grade-check-floorplan: grade-place
+	$(GRADE_MAKE) check-floorplan
+
+# RTL and testbench checks of the grade's copy at 800 ps.
+grade-bench: grade-src grade-sdc
+	signoff run $(GRADE_CONFIG) --only lock,design,bench --out $(GRADE_BUILD)/signoff_bench
+
+# GRADE HAND-OFF VIEWS AND OWN CHECKS
+# The views and checks of release 1.0, run by make again on the grade's
+# layout with its constraints, and the four-state check of the grade's
+# testbench at 800 ps. The abstract and the two timing models are committed
+# in grade/views.
+GRADE_CHECKS = $(GRADE_MAKE) VIEW_SDC_DIR=$(GRADE_SDC) XCHECK_TB=$(GRADE_SRC)/tb/rxc_xcheck_tb.sv \
+    XCHECK_ARGS=+period_ns=$(GRADE_PERIOD_NS)
+
+grade-views: grade-final
+	$(GRADE_CHECKS) views
+
+grade-check-views: grade-views
+	$(GRADE_CHECKS) check-views check-views-selftest
+
+# The grade's hand-off SDC of each mode against release 1.3's.
+grade-sdc-diff: grade-views pause-views
+	@mkdir -p $(GRADE_BUILD)/reports
+	@for mode in func shift; do \
+	    diff $(PAUSE_VIEWS)/$(TOP)_$$mode.sdc $(GRADE_VIEWS)/$(TOP)_$$mode.sdc > $(GRADE_BUILD)/reports/handoff_sdc_$$mode.diff; \
+	    test $$? -le 1 || exit 1; \
+	    echo "hand-off SDC, $$mode: $$(grep -c '^>' $(GRADE_BUILD)/reports/handoff_sdc_$$mode.diff) lines differ from release 1.3's"; \
+	done
+
+grade-spare-check: grade-final
+	$(call run_check,spare_check,SPARE_REACH=limit CHECK_DEF=$(GRADE_BUILD)/final.def CHECK_SETTINGS=flow/settings.tcl FLOW_SETTINGS=$(GRADE_DIR)/settings.tcl $(PNR_CHECK) scripts/check_spares.tcl,$(GRADE_BUILD))
+
+grade-spare-access: grade-final
+	$(call run_check,spare_access,CHECK_DEF=$(GRADE_BUILD)/final.def FLOW_SETTINGS=$(GRADE_DIR)/settings.tcl $(PNR_CHECK) scripts/check_spare_access.tcl,$(GRADE_BUILD))
+
+grade-own-checks: grade-final grade-src
+	$(GRADE_CHECKS) own-checks
+	$(MAKE) grade-spare-check grade-spare-access
+
+grade-signoff: grade-final grade-views grade-sdc-diff grade-check-views grade-own-checks
+	signoff run $(GRADE_CONFIG) $(SIGNOFF_FLAGS)
+
+endif
 
 clean:
 	rm -rf $(BUILD)

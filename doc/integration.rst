@@ -771,6 +771,66 @@ arrives early, put its gates in the group nearest the register, and use a
 group's buffers on nets longer than about 30 um, where x1 drivers break the
 slew limit.
 
+A router that reads the release 1.3 DEF and runs its own rule check reports
+15 "Overlap" markers.  Each lies where a branch that the fix routed meets
+the held wiring of its own net end to end on one track, so both shapes
+belong to one net and no other net is involved.  The sign-off's DRC, LVS
+and routing checks pass on this layout (run 11), and the layout is kept as
+released.  The markers are points at these places (um, from the die's
+lower left corner).
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - net
+     - x, y
+   * - M2
+     - ``_00099_``
+     - 130.689, 56.781
+   * - M2
+     - ``net2528``
+     - 126.693, 98.397
+   * - M2
+     - ``u_regs._01973_``
+     - 151.137, 95.355
+   * - M3
+     - ``_00101_``
+     - 164.241, 100.874
+   * - M3
+     - ``_00101_``
+     - 164.241, 101.244
+   * - M3
+     - ``eco_948763_Y``
+     - 156.537, 101.972
+   * - M3
+     - ``eco_948869_Y``
+     - 156.393, 101.969
+   * - M3
+     - ``eco_948869_Y``
+     - 156.393, 102.300
+   * - M3
+     - ``net21498``
+     - 164.961, 94.236
+   * - M4
+     - ``_00097_``
+     - 136.881, 94.476
+   * - M4
+     - ``_00098_``
+     - 137.594, 95.100
+   * - M4
+     - ``eco_948998_Y``
+     - 214.812, 94.092
+   * - M4
+     - ``eco_949053_Y``
+     - 149.265, 92.172
+   * - M4
+     - ``net39``
+     - 127.404, 56.124
+   * - M4
+     - ``u_regs._01972_``
+     - 154.629, 98.604
+
 make builds the views of release 1.3 into ``build/pause_disable/views``
 with ``make pause-views``.
 

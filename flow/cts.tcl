@@ -4,8 +4,8 @@ set build $::env(BUILD_DIR)
 set reports $build/reports
 
 read_corner_libraries
-read_db $build/place.odb
-read_constraints $::env(SDC_FILE)
+read_db $::env(CTS_START)
+read_constraints $::env(SDC_FILE) $port_budget_guard
 set_wire_values
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_trunk_layers
 set_dont_use $repair_dont_use
@@ -71,6 +71,12 @@ proc clock_net_of {cell} {
 
 proc is_tree_buffer {inst} {
     string match BUF* [[$inst getMaster] getName]
+}
+
+proc feed_location {trunk drive} {
+    set from [[[driver_of $trunk] getInst] getLocation]
+    set to [$drive getLocation]
+    lmap start $from end $to {expr {round($start + $::sram_feed_share * ($end - $start))}}
 }
 
 set owners {}
@@ -142,7 +148,7 @@ foreach sram $srams {
         if {![is_tree_buffer $above]} break
         set trunk [[$above findITerm A] getNet]
         [$feed findITerm A] connect $trunk
-        $feed setLocation {*}[[[driver_of $trunk] getInst] getLocation]
+        $feed setLocation {*}[feed_location $trunk $drive]
         $feed setPlacementStatus PLACED
         estimate_parasitics -placement
         set arrival [get_property [get_pins $name/$sram_clock_pin] arrival_max_rise]
@@ -154,7 +160,7 @@ foreach sram $srams {
     }
     lassign $best miss level trunk arrival
     [$feed findITerm A] connect $trunk
-    $feed setLocation {*}[[[driver_of $trunk] getInst] getLocation]
+    $feed setLocation {*}[feed_location $trunk $drive]
     puts $leaf_report [format "%-56s %4d %6d %5d %9.1f %9.1f  %s" \
         $name [dict size $votes] $shared $level $leaf_arrival $arrival [$leaf getName]]
     incr index
@@ -197,7 +203,7 @@ detailed_placement
 # TIMING AFTER THE TREE
 # The port budgets count from the registers' mean clock arrival, which the
 # constraints find only once the tree stands, so they are read again.
-read_constraints $::env(SDC_FILE)
+read_constraints $::env(SDC_FILE) $port_budget_guard
 estimate_parasitics -placement
 report_slack_table $reports/cts_before_repair.rpt
 

@@ -6,7 +6,7 @@ set reports $build/reports
 read_corner_libraries
 read_db $build/cts.odb
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
+read_constraints $::env(SDC_FILE) $port_budget_guard
 set_wire_values
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_trunk_layers
 set_dont_use $repair_dont_use

@@ -81,6 +81,9 @@ set clock_skew 60.0
 set sram_clock_pin clk
 set sram_clock_buffer BUFx12_ASAP7_75t_SL
 set sram_lead 10.0
+# Share of the way from the trunk driver to the branch buffer at which each
+# SRAM's feed buffer stands. At 0 the feeds of one trunk stack on its driver.
+set sram_feed_share 0.0
 set hclk_delay_buffer BUFx2_ASAP7_75t_SL
 set hclk_match 5.0
 
@@ -142,9 +145,83 @@ proc read_views {} {
     }
 }
 
+# PORT BUDGETS BY CORNER
+# With several corners loaded, the timer takes one reference pin for a port
+# budget over all of them, while sign-off takes each corner alone at its own
+# mean arrival, a few ps away. With the guard on, each budget is tightened
+# by the worst of those gaps, so that repair keeps its margin at every
+# corner as sign-off reads it.
+set port_budget_guard 0
+
+proc reference_gaps {clock pin} {
+    set key $clock,[get_full_name $pin]
+    if {[info exists ::reference_gap($key)]} {
+        return $::reference_gap($key)
+    }
+    set gaps {}
+    dict for {corner pins} [::clock_arrival::sinks $clock] {
+        set mean [::clock_arrival::mean $pins]
+        foreach {sink time} $pins {
+            if {[get_full_name $sink] eq [get_full_name $pin]} {
+                lappend gaps [expr {$time - $mean}]
+            }
+        }
+    }
+    set ::reference_gap($key) $gaps
+    return $gaps
+}
+
+proc guarded_port_delay {command kind args} {
+    set at [lsearch -exact $args -reference_pin]
+    set side [expr {"-min" in $args ? "min" : ("-max" in $args ? "max" : "")}]
+    if {$at < 0 || $side eq ""} {
+        return [$command {*}$args]
+    }
+    set pin [lindex [get_pins [lindex $args $at+1]] 0]
+    set clock [lindex $args [lsearch -exact $args -clock]+1]
+    set gaps [reference_gaps $clock $pin]
+    set late [expr {max(0.0, [tcl::mathfunc::max {*}$gaps])}]
+    set early [expr {max(0.0, -[tcl::mathfunc::min {*}$gaps])}]
+    switch $kind,$side {
+        input,min { set shift [expr {-$late}] }
+        input,max { set shift $early }
+        output,min { set shift [expr {-$early}] }
+        output,max { set shift $late }
+    }
+    for {set index 0} {$index < [llength $args]} {incr index} {
+        set word [lindex $args $index]
+        if {$word in {-clock -reference_pin}} {
+            incr index
+        } elseif {[string is double -strict $word]} {
+            lset args $index [expr {$word + $shift}]
+            break
+        }
+    }
+    puts [format "port budget guard: %s %s %s, reference %s, gaps %s ps, %+.1f ps" $kind $side \
+        [get_name [get_clocks $clock]] [get_full_name $pin] [lmap gap $gaps {format %.1f $gap}] $shift]
+    $command {*}$args
+}
+
+# SHIFT BUDGETS IN THE FLOW
+# The flow's constraints time the data ports in function only, while
+# sign-off's shift mode gives each a budget on scan_clk too. Ports listed
+# here get the hold side of that budget in the flow as well, so that repair
+# sees it.
+set shift_hold_inputs {}
+set shift_hold_outputs {}
+
+proc add_shift_hold_budgets {} {
+    set edge [at_mean_arrival scan_clk]
+    foreach {kind ports} [list input $::shift_hold_inputs output $::shift_hold_outputs] {
+        if {[llength $ports]} {
+            guarded_port_delay set_${kind}_delay $kind -add_delay {*}$edge -min 0 [get_ports $ports]
+        }
+    }
+}
+
 # A constraint that names nothing stops the run: while the file is read, an
 # empty query without -quiet is an error instead of a warning.
-proc read_constraints {file} {
+proc read_constraints {file {guard 0}} {
     set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
     foreach query $queries {
         rename $query strict_$query
@@ -156,10 +233,25 @@ proc read_constraints {file} {
             return $found
         }]
     }
+    if {$guard} {
+        foreach kind {input output} {
+            rename set_${kind}_delay plain_set_${kind}_delay
+            proc set_${kind}_delay {args} "guarded_port_delay plain_set_${kind}_delay $kind {*}\$args"
+        }
+    }
     set failed [catch {read_sdc $file} message]
     foreach query $queries {
         rename $query ""
         rename strict_$query $query
+    }
+    if {$guard} {
+        foreach kind {input output} {
+            rename set_${kind}_delay ""
+            rename plain_set_${kind}_delay set_${kind}_delay
+        }
+    }
+    if {$guard && !$failed} {
+        add_shift_hold_budgets
     }
     if {$failed} {
         error $message
@@ -176,4 +268,11 @@ proc source_hooks {stage} {
     if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$stage.tcl]} {
         uplevel #0 [list source $::env(FLOW_HOOKS)/$stage.tcl]
     }
+}
+
+# SPEED GRADE
+# Another grade of the block runs these steps with its own settings, which
+# FLOW_SETTINGS names and which are read last.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
 }

@@ -1,0 +1,24 @@
+# CLOCK TREE
+# The SRAM feed buffers stand halfway to their branch buffers, so that the
+# feeds of one trunk no longer stack on its driver, where they made the
+# block's worst supply drop.
+set sram_feed_share 0.5
+
+# HOLD REPAIR
+# Port budgets are tightened by the gap between the flow's reference pin and
+# each corner's mean arrival, so that hold repair keeps its margin at every
+# corner as sign-off reads it.
+set port_budget_guard 1
+
+# The data ports get their shift budgets on scan_clk in hold repair too. In
+# the first trial layout, sign-off read -1.3 ps of hold at FF in shift from
+# rxq_rxdv[0], where the flow, which timed that port on rxq_clk alone, read
+# +9.2 ps.
+set shift_hold_inputs {
+    rx10_rxd* rx10_rxc* rxq_rxd* rxq_rxdv* rxq_rxer* m_axis_tready
+    ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hmastlock ahb_hwdata* ahb_hready
+}
+set shift_hold_outputs {
+    m_axis_tdata* m_axis_tkeep* m_axis_tlast m_axis_tvalid m_axis_tuser* m_axis_tdest*
+    ahb_hrdata* ahb_hreadyout ahb_hresp pause_req*
+}

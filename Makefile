@@ -359,11 +359,18 @@ own-checks: final
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: final views check-views check-views-selftest own-checks
+# The layouts are built first, the grade's beside the ECO chain, each run
+# on its pinned thread count. The sign-offs then run one at a time.
+.PHONY: layouts
+layouts:
+	$(MAKE) -j 2 final eco-final spare-final pause-final grade-final
+
+signoff: layouts final views check-views check-views-selftest own-checks
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
 	$(MAKE) eco-signoff
 	$(MAKE) spare-signoff
 	$(MAKE) pause-signoff
+	$(MAKE) grade-signoff
 
 # RTL and testbench checks of sign-off: design description, every bench run,
 # coverage and the mutants.
@@ -912,6 +919,12 @@ grade-route: grade-src grade-sdc
 
 grade-final: grade-src grade-sdc
 	$(GRADE_MAKE) final
+	$(MAKE) $(GRADE_BUILD)/spares.png
+
+# The picture marks the spare cells.
+$(GRADE_BUILD)/spares.png: $(GRADE_BUILD)/final.def flow/image_final.py
+	@awk '/^COMPONENTS/{on=1; next} /^END COMPONENTS/{on=0} on && $$1 == "-" && $$2 ~ /^spare_/ {print $$2}' $< > $(GRADE_BUILD)/spare_cells.txt
+	klayout -zz -rd routed_def=$< -rd image=$@ -rd marked=$(GRADE_BUILD)/spare_cells.txt -rd marked_label="spare cell" -r flow/image_final.py > $(GRADE_BUILD)/logs/image_spares.log 2>&1
 
 # The placed netlist with its chains against the grade's copy.
 grade-equiv: grade-place
@@ -960,8 +973,18 @@ grade-own-checks: grade-final grade-src
 	$(GRADE_CHECKS) own-checks
 	$(MAKE) grade-spare-check grade-spare-access
 
+# The flow's slack against sign-off's on the worst setup path of each path
+# group at SS and the worst hold path of each mode at FF, read from the
+# grade's last whole sign-off.
+GRADE_SIGNOFF_OUT ?= build/signoff/rxc_1g25
+.PHONY: grade-correlation
+grade-correlation: grade-final
+	$(call run_check,correlation,CHECK_DB=$(GRADE_BUILD)/final.odb CHECK_SPEF=$(GRADE_BUILD)/final.spef CHECK_SDC=$(GRADE_SDC)/flow.sdc \
+	    SIGNOFF_TIMING=$(GRADE_SIGNOFF_OUT)/timing FLOW_SETTINGS=$(GRADE_DIR)/settings.tcl $(PNR_CHECK) scripts/timing_correlation.tcl,$(GRADE_BUILD))
+
 grade-signoff: grade-final grade-views grade-sdc-diff grade-check-views grade-own-checks
 	signoff run $(GRADE_CONFIG) $(SIGNOFF_FLAGS)
+	$(MAKE) grade-correlation
 
 endif
 

@@ -207,3 +207,44 @@ before work on it began, and the request was fixed for each finding.
      - low
      - The spare check gives the largest distance from a core site to the nearest free spare of each kind, on releases 1.2 and 1.3, and a kind beyond 30 um on release 1.2 is stated in the README.
      - the spare check's figures by kind in the run 11 record
+
+Review of the 1.25 GHz grade
+----------------------------
+
+The change request for the 1.25 GHz grade (release 2.0) was reviewed
+before work on it began, and the request was fixed for each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G-1
+     - An SDC that derives its setup uncertainty from the period gives 26.667 and 106.668 ps at 1.125 GHz, below the specified 26.67 and 106.67 ps, so every release's sdc check fails and its DEF no longer rebuilds bit for bit.  A body that reads the period from the environment carries it into each hand-off SDC.
+     - high
+     - Releases 1.0 to 1.3 read their SDC files byte for byte.  make writes the grade's files from them with ``flow/derive_sdc.tcl``, which replaces each figure that ``grade/sdc_figures.txt`` lists and stops when a figure appears more or less often than listed.  The grade's hand-off SDC is written from those files and compared with release 1.3's.
+     - the five DEF checksums and the sdc check of all five configurations in the release run, the derivation's bad case (``make derive-sdc-selftest``), and the hand-off SDC difference in the release record
+   * - G-2
+     - At 800 ps the bench's receive and PTP clocks are exact multiples of the core period, so every crossing is met at one alignment for a whole run.  The four-state bench fixed the core period at 888 ps.
+     - medium
+     - The grade's bench patch runs rx10_clk, rxq_clk and ptp_clk 312 to 500 ppm slow, with the expected timestamps and the workload window following, and the four-state bench takes the core period from ``+period_ns``.
+     - the grade's bench, coverage and mutants in its sign-off, and the four-state check of its routed netlist at 800 ps
+   * - G-3
+     - The size check passes up to 1.5 times the ``cells`` setting, so a netlist of 140,000 cells would pass, and the 5% growth rule started from release 1.1's count.
+     - medium
+     - The grade's limits hold ``synth_cells`` to at most 100,000 as a goal, and growth is judged against release 1.3's copy (87,143 cells).
+     - the goals check of the grade's sign-off and the cell count in its record
+   * - G-4
+     - An RTL change for the grade, with the design description, bench, coverage, mutants and CI's equivalence proof pointing at release 1.3's copy, fails the rtl check and CI at every landing and leaves the change unsimulated.
+     - medium
+     - The grade's copy is release 1.3's copy plus the grade's own patches, and every check of the grade names it.  No RTL change was needed.
+     - CI's equivalence proof and bench of the grade's copy, and the rtl, bench, coverage and mutants checks of its sign-off
+   * - G-5
+     - "One destination period" for every crossing bound would make the bounds from core_clk into rx10_clk and rxq_clk 6,400 and 8,000 ps, with several pointer steps in flight.
+     - low
+     - Each bound follows the clock that sets it: 800 ps into core_clk and from core_clk or hclk into the receive clocks, 3,200 ps into hclk and ptp_clk, and 4,000 ps from ptp_clk into the receive clocks, as ``grade/sdc_figures.txt`` lists them.
+     - the sdc and constrained checks of the grade's sign-off and the crossing bounds of its hand-off SDC

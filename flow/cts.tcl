@@ -208,7 +208,7 @@ estimate_parasitics -placement
 report_slack_table $reports/cts_before_repair.rpt
 
 # REPAIR
-repair_timing -setup
+repair_timing -setup {*}[setup_margin_option]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -26,7 +26,7 @@ estimate_parasitics -global_routing
 report_slack_table $reports/route_global_slack.rpt
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup {*}[setup_margin_option]
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_incremental.rpt

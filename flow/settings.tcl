@@ -92,6 +92,14 @@ set hclk_match 5.0
 # only and serve at every corner.
 set corners {SS TT FF}
 set hold_margin 5.0
+set setup_margin 0.0
+
+proc setup_margin_option {} {
+    if {$::setup_margin > 0} {
+        return [list -setup_margin $::setup_margin]
+    }
+    return {}
+}
 
 # ROUTING AND FILL
 # Hold repair on global routes keeps more in hand than after the tree,

@@ -22,3 +22,11 @@ set shift_hold_outputs {
     m_axis_tdata* m_axis_tkeep* m_axis_tlast m_axis_tvalid m_axis_tuser* m_axis_tdest*
     ahb_hrdata* ahb_hreadyout ahb_hresp pause_req*
 }
+
+# SETUP MARGIN
+# On the first layout with spares the flow read setup up to 10.4 ps better
+# than sign-off on the worst paths of hclk and core_clk at SS (a lockup
+# latch into an SI pin, and m_axis_tready), and up to 16 ps worse on the
+# others, so repair aims 12 ps past zero. Hold read within 0.3 ps of
+# sign-off at FF, so hold_margin stays at 5 ps.
+set setup_margin 12.0

@@ -73,11 +73,17 @@ puts $report [format "%-5s %-6s %-5s %-10s %9s %9s %8s  %s" mode corner check gr
 foreach row $rows {
     lassign $row mode corner check group slack start end
     set delay [expr {$check eq "setup" ? "max" : "min"}]
-    set paths [find_timing_paths -from [path_end $start] -to [path_end $end] -path_delay $delay -scenes $corner]
-    if {![llength $paths]} {
-        error "the flow finds no $check path from $start to $end"
+    set found {}
+    foreach path [find_timing_paths -from [path_end $start] -to [path_end $end] -path_delay $delay -scenes $corner \
+            -group_path_count 100 -endpoint_path_count 100] {
+        set clock [get_property $path endpoint_clock]
+        if {[llength [get_clocks -quiet $group]] && ($clock eq "" || [get_name $clock] ne $group)} continue
+        lappend found [get_property $path slack]
     }
-    set flow_slack [get_property [lindex $paths 0] slack]
+    if {![llength $found]} {
+        error "the flow finds no $check path of $group from $start to $end"
+    }
+    set flow_slack [tcl::mathfunc::min {*}$found]
     set signoff_ps [expr {1000.0 * $slack}]
     puts $report [format "%-5s %-6s %-5s %-10s %9.1f %9.1f %8.1f  %s -> %s" $mode $corner $check \
         [string map {" " _} $group] $signoff_ps $flow_slack [expr {$flow_slack - $signoff_ps}] $start $end]

@@ -834,6 +834,55 @@ lower left corner).
 make builds the views of release 1.3 into ``build/pause_disable/views``
 with ``make pause-views``.
 
+Release 2.0
+-----------
+
+Release 2.0 is the 1.25 GHz grade of release 1.3: the same function and
+register map (``ID`` reads 0x5258_4302), implemented afresh from synthesis
+with core_clk at 800 ps and hclk at 3,200 ps.  It is a new set of base
+masks, and a chip that runs its core PLL at 1.25 GHz takes its abstract
+and timing models in place of release 1.3's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 2.0 against release 1.3
+   * - function, register map, resets
+     - the same; ``ID`` reads 0x5258_4302
+   * - ports, pin shapes, pin order, outline
+     - the same (the sign-off's frozen check against release 1.3's routed DEF)
+   * - supplies
+     - the same pins, the M7 straps of release 1.0's grid
+   * - core_clk, hclk
+     - 800 and 3,200 ps; hclk is still core_clk divided by four, rising edges aligned, and the two are timed both ways in one core period
+   * - rx10_clk, rxq_clk, ptp_clk, scan_clk
+     - 6.4, 8.0, 4.0 and 10 ns, as before
+   * - setup uncertainty
+     - 24 ps on core_clk and 96 ps on hclk (3%); the others as before
+   * - port budgets outside the block
+     - the same times: AXI4-Stream 360 ps each way, now 440 ps inside the block; AHB-Lite 1,800 ps each way, now 1,400 ps inside; receive inputs 2,900 and 3,600 ps
+   * - bounds
+     - 800 ps on ``pause_req`` and ``scan_out``, from ``core_rst_n`` and from core_clk or hclk into the receive clocks; 3,200 ps from ``hresetn``, into hclk and into ptp_clk; 4,000 ps from ptp_clk into the receive clocks and from their reset inputs
+   * - scan
+     - 24 chains of 926 to 927 flops on the same scan pins, in a new order, since every cell is new; 68 spare flops in none
+   * - spare cells
+     - 68 groups of 18 cells designed in, every core site within 30 um of a free spare of each kind, with new places and names of release 1.2's pattern
+   * - timing models, abstract, SDC
+     - written from the release 2.0 layout, in ``grade/views`` and ``build/grade/views``
+   * - SRAM power
+     - the specification's figures scaled by the clock ratio and rounded up: 3.89 mW for each 64x256, 3.34 mW for each 256x128, 1.34 mW for the 256x32
+   * - power and IR drop
+     - POWER20
+
+The mean clock arrivals of release 2.0 at SS (run RUN20, sign-off) are
+ARRIVALS20.  A chip that balances its registers on the AXI4-Stream and
+AHB-Lite paths to release 1.3's arrivals must balance them again.
+
+The hand-off SDC of each mode differs from release 1.3's in the periods,
+the uncertainties, the bounds above and the reference pins, which name
+registers of this layout (``make grade-sdc-diff``).
+
 Estimates
 ---------
 

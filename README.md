@@ -5,21 +5,35 @@ automotive zonal controller. It takes frames from one 10 Gb/s uplink and four
 1000BASE-T1 ports, timestamps and grades each frame, classifies it against
 512 rules in eight match units, stores it in a 16 KiB cell buffer and hands
 it to the DMA on a 128-bit AXI4-Stream. Rules, thresholds and counters sit
-behind AHB-Lite. The block is built flat in ASAP7 at 1.125 GHz with 14
-SRAMs, five functional clocks and the modes `func` and `shift`. Release
-1.0's synthesized netlist has 87,582 cells (run 06) and release 1.1's
-88,043.
+behind AHB-Lite. The block is built flat in ASAP7 with 14 SRAMs, five
+functional clocks and the modes `func` and `shift`, in two speed grades:
+releases 1.0 to 1.3 at 1.125 GHz and release 2.0 at 1.25 GHz. Release
+1.0's synthesized netlist has 87,582 cells (run 06), release 1.1's 88,043
+and release 2.0's 86,670.
 
-![Routed layout of release 1.3, cells coloured by unit and the spare cells in use in red](eco/pause_disable/layout.png)
+![Routed layout of release 2.0, cells coloured by unit and the spare cells in red](grade/layout.png)
 
-The picture is drawn by `make pause-final` (`flow/image_final.py`) from the
-routed DEF of run 11, with the 18 spare cells that the fix uses in red, and
-copied to `eco/pause_disable/layout.png`. Release 1.2's picture (run 10,
-its 1,224 spare cells in red) is `eco/spare_cells/layout.png`, release
-1.1's (run 09, its 565 new cells in red) `eco/port_prio/layout.png`, and
-release 1.0's (run 06) `doc/layout.png`.
+The picture is drawn by `make grade-final` (`flow/image_final.py`) from
+release 2.0's routed DEF, with its 1,224 spare cells in red, and copied to
+`grade/layout.png`. Release 1.3's picture (run 11, the 18 spare cells in
+use in red) is `eco/pause_disable/layout.png`, release 1.2's
+`eco/spare_cells/layout.png`, release 1.1's `eco/port_prio/layout.png` and
+release 1.0's `doc/layout.png`.
 
 ## Releases
+
+**Release 2.0, the 1.25 GHz grade: RELEASE_STATUS** Release 2.0 is release
+1.3's function, ports, outline and pin placement, implemented afresh from
+synthesis with core_clk at 800 ps and hclk at 3,200 ps, so that a chip
+whose core PLL runs at 1.25 GHz can take its abstract in place of release
+1.3's. It is a new set of base masks. Its sources are a copy of release
+1.0's with the patches of releases 1.1 and 1.3 and the grade's own bench
+patch (`grade/10-bench.patch`, no RTL change). Its constraints are written
+by make from the release's SDC files, replacing each figure that a period
+sets (`grade/sdc_figures.txt`), and its stages are the project's flow run
+again with its own settings (`grade/settings.tcl`). Its 68 spare groups are
+designed in, placed before the clock tree (see `grade/README.rst`).
+RELEASE_RUN
 
 **Release 1.3: signed off.** Release 1.3 holds `pause_req[p]` low while
 `CTRL.PORT_EN[p]` is 0 and reads revision 2 in `ID` (0x5258_4302). It is a
@@ -27,89 +41,92 @@ metal-only fix on release 1.2's routed database: 18 spare cells are wired
 into the logic, no cell is added, removed, moved or resized, and the masks
 of M2, V1, V2, M3, V3 and M4 are made again, with every other layer kept
 (see `eco/pause_disable/README.rst`). Release 1.3 is commit `9bbb473`.
-Run 11 built all four releases from a clean checkout: release 1.0 SIGNOFF
-PASS (29 passed, 5 not applicable), and releases 1.1, 1.2 and 1.3 SIGNOFF
-PASS (30 passed, 4 not applicable each), with every own check passing.
-`make signoff` ran there in two parts on one build folder: the first, on
-commit `13669df`, signed off releases 1.0 to 1.2 and stopped at release
-1.3's own checks, which lacked the patched copy; `9bbb473` adds that
-prerequisite, and `make pause-signoff` then finished release 1.3 (see
-`runs/11-release-1.3.rst`). The routed DEF of release 1.3 has sha256
-`b7551fa58fb2...6a9b4381`, and the rebuilt start, release 1.2's,
-`5ae9889cf5a9...ac451bdd5e`, as in run 10. Its func setup at SS is
-+52.3 ps, on the staged ID bit 0, against +77.3 ps in release 1.2.
+RELEASE13_RUN
 
-**Release 1.2: signed off.** Release 1.2 adds 68 groups of spare cells to
-release 1.1's routed database, for fixes after the base masks that change
-only metal and vias: 1,224 cells, 0.84% of the standard-cell area, with
-every core site within 28 um of a complete group around the macros (see
-`eco/spare_cells/README.rst`). Measured to the nearest spare of each kind,
-the farthest core site is 27.0 um from a NAND2, NOR2, INV, AOI22 or OAI22
-and 28.0 um from an XOR2, BUFx2, BUFx8 or SDFHx1 (spare check, run 11), so
-no kind is beyond the 30 um that the integration notes promise. The function, pins, clock trees and scan
-chains are release 1.1's. Release 1.2 is commit `88c14ce`. Run 10 built
-all three releases from a clean checkout with `make signoff`: release 1.0
-SIGNOFF PASS (29 passed, 5 not applicable), release 1.1 SIGNOFF PASS (30
-passed, 4 not applicable) and release 1.2 SIGNOFF PASS (30 passed, 4 not applicable), with every own check passing. The routed DEF of release
-1.2 has sha256 `5ae9889cf5a9...ac451bdd5e`, and the rebuilt start, release
-1.1's, `1a13c4786203...d8cd9909`, as in run 09.
-
-**Release 1.1: signed off.** Release 1.1 adds a default priority for
-untagged frames on each port (`PORT_PRIO` at 0x028). It is an ECO on
-release 1.0's routed database: the change is a set of patches in
-`eco/port_prio` that make applies to a copy of the sources, and scripted
-stages that import the changed logic into the routed layout with every
-start cell in place (see `eco/port_prio/README.rst`). Release 1.1 is commit
-`8db86fd`, and run 10 rebuilt and signed it off again. Run 09 built both releases from a clean checkout with `make signoff`: release 1.0 SIGNOFF PASS (29 passed, 5 not applicable) and release 1.1 SIGNOFF PASS (30 passed, 4 not applicable). The ECO layout was built twice, in two checkouts, with the same routed DEF (sha256 `1a13c4786203...d8cd9909`). Run 08 had failed on three faults of the ECO stages, now fixed: see `runs/08-eco-signoff-names.rst`.
-
-**Release 1.0: signed off.** Release 1.0 is commit `79d53e6` (run 06,
-SIGNOFF PASS, 29 passed and 5 not applicable). Its sources and scripts are
-unchanged, and make rebuilds its routed DEF bit for bit (sha256
-`338c38ab194f...702804b`, runs 07 to 09), with every figure of
-`runs/signoff.csv` equal. Its sign-offs of runs 08 and 09 again gave SIGNOFF PASS.
+**Releases 1.0 to 1.2: signed off.** Release 1.0 is commit `79d53e6` (run
+06), release 1.1, a default priority for untagged frames on each port
+(`PORT_PRIO`, an ECO on release 1.0's routed database), is commit
+`8db86fd` (run 09), and release 1.2, 68 spare-cell groups added to release
+1.1's routed database, is commit `88c14ce` (run 10). Their sources and
+scripts are unchanged, and make rebuilds their routed DEFs bit for bit
+(sha256 `338c38ab194f...702804b`, `1a13c4786203...d8cd9909` and
+`5ae9889cf5a9...ac451bdd5e`).
 
 Figures that rest on the SRAMs' typical-only views (SRAM pin timing, power,
 IR drop) are estimates, and the GDS holds the SRAMs as black boxes, because
-the kit has no layout for them. Thin spots: hold in shift at FF has 0.6 ps
-to spare in release 1.0 and 1.5 ps in releases 1.1 to 1.3, func setup at
-SS has 52.3 ps in release 1.3, the mutants meet their bar of 26 of 30
-exactly (the survivors are listed in `signoff/pending`), and the IR peak is
-a cluster of SRAM clock buffers (run 05). Near the spare groups g33 and
-g35, which release 1.3 used, the nearest free NAND2, NOR2, INV, OAI22,
-BUFx2 or BUFx8 is up to 41 um away.
+the kit has no layout for them. The mutants meet their bar of 26 of 30
+exactly in every release (the survivors are listed in `signoff/pending`).
+Thin spots of releases 1.0 to 1.3, kept as released: hold in shift at FF
+has 0.6 ps to spare in release 1.0 and 1.5 ps in releases 1.1 to 1.3, the
+IR peak is a stack of SRAM clock feed buffers (run 05), and near the spare
+groups g33 and g35, which release 1.3 used, the nearest free NAND2, NOR2,
+INV, OAI22, BUFx2 or BUFx8 is up to 41 um away. Release 2.0 designs the
+first two out (see the targets below).
 
 **RTL freeze:** commit `0180ed1`, with one change after it: `MATCH_UNITS`
 went from 6 to 8 (commit `e88e224`), because the unit count moves the cell
 count by less than the noise of synthesis. The outline at freeze is a core
 of 307.80 x 205.20 um (63,161 um2) in a die of 312.12 x 209.52 um
-(65,395 um2). Releases 1.1 and 1.2 keep it.
+(65,395 um2). Every release keeps it.
 
 ## Targets
 
-SS is 0.63 V and 100 C, with 5% OCV and 3% setup uncertainty. Release 1.0's
-figures come from run 06, release 1.1's from run 09, release 1.2's from
-run 10 and release 1.3's from run 11 (see `runs/`).
+SS is 0.63 V and 100 C, with 5% OCV and 3% setup uncertainty, at each
+grade's own clocks. Release 2.0's figures come from RELEASE20_RUNREF and
+release 1.3's from run 11 (see `runs/`).
 
-| target | limit | release 1.0 | release 1.1 | release 1.2 | release 1.3 |
-|---|---|---|---|---|---|
-| throughput, minimum frames on all five ports | 20.8 Mpps offered and classified | 20.833 / 20.833 | 20.833 / 20.833 | 20.833 / 20.833 | 20.833 / 20.833 |
-| key backlog | at most 5 | 5 | 5 | 5 | 5 |
-| decision latency | at most 76 cycles | 70 | 70 | 70 | 70 |
-| setup at SS | met in both modes | +87.0 ps func, +777 ps shift | +77.4 ps func, +777 ps shift | +77.3 ps func, +777 ps shift | +52.3 ps func, +777 ps shift |
-| hold at SS, TT, FF | met in both modes | worst +0.6 ps (shift, FF), +7.1 ps in func | worst +1.5 ps (shift, FF), +6.3 ps in func | worst +1.5 ps (shift, FF), +6.3 ps in func | worst +1.5 ps (shift, FF), +6.3 ps in func |
-| hold buffers | at most 10% of cell area | 2.67% (SRAM pins 1.02, scan 1.04, cross-domain 0.42, other 0.18) | 2.66% (1.02, 1.04, 0.42, 0.18) | 2.64% (1.01, 1.03, 0.42, 0.18), release 1.1's buffers | 2.64%, release 1.1's buffers |
-| skew per clock | at most 80 ps | core_clk 38.8 ps with SRAMs, others 9 to 12 ps (SS) | core_clk 39.9 ps, others 9 to 12 ps (SS) | core_clk 39.9 ps, others 9 to 12 ps (SS) | core_clk 39.9 ps, others 9 to 12 ps (SS) |
-| core_clk insertion | at most 350 ps | 326 ps latest sink (SS) | 328 ps (SS) | 328 ps (SS) | 328 ps (SS) |
-| SLVT share | at most 28% of cells | 2.96% | 2.96% | 2.93% | 2.93% |
-| static IR drop | at most 3% per rail | 2.61% VDD, 1.56% VSS (estimate) | 2.62% VDD, 1.57% VSS (estimate) | 2.62% VDD, 1.57% VSS (estimate) | 2.62% VDD, 1.57% VSS (estimate) |
-| scan chains | 24, within 10% | 24 of 925 to 926 flops, shift simulation passes | 24 of 925 to 946 flops, passes | release 1.1's, passes; 68 spare flops in none | release 1.1's, passes |
-| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 16 of 20 | 26 of 30, 16 of 20 (patched copy) | 26 of 30, 16 of 20 (patched copy) | 26 of 30, 16 of 20 (release 1.3 copy) |
-| timing models against the layout | within 3 ps | 24 arcs at each corner within 0.9 ps | within 0.4 ps | within 0.4 ps | within 0.4 ps |
-| spare groups | every core site within 30 um of a complete group, at most 3% of cell area | none | none | 68 groups of 18 cells, 28.0 um, 0.84% | 18 cells used in 4 groups; a free spare of each kind within 41.0 um (reported) |
+| target | limit | release 2.0 (1.25 GHz) | release 1.3 (1.125 GHz) |
+|---|---|---|---|
+| throughput, minimum frames on all five ports | 20.8 Mpps offered and classified | 20.823 / 20.823 (receive clocks 312 to 500 ppm slow) | 20.833 / 20.833 |
+| key backlog | at most 5 | 4 | 5 |
+| decision latency | at most 76 cycles | 70 | 70 |
+| synthesized cells | at most 100,000 | 86,670 (release 1.3's copy at 888.9 ps: 87,143) | 87,143 (copy) |
+| setup at SS | met in both modes | SETUP20 | +52.3 ps func, +777 ps shift |
+| hold at SS, TT, FF | met in both modes; aim of release 2.0: 5 ps | HOLD20 | worst +1.5 ps (shift, FF), +6.3 ps in func |
+| hold buffers | at most 10% of cell area | HOLDBUF20 | 2.64%, release 1.1's buffers |
+| skew per clock | at most 80 ps | SKEW20 | core_clk 39.9 ps, others 9 to 12 ps (SS) |
+| core_clk insertion | at most 350 ps | INS20 | 328 ps (SS) |
+| SLVT share | at most 28% of cells | SLVT20 | 2.93% |
+| static IR drop | at most 3% per rail | IR20 | 2.62% VDD, 1.57% VSS (estimate) |
+| scan chains | 24, within 10% | 24 of 926 to 927 flops, shift simulation passes; 68 spare flops in none | release 1.1's, passes |
+| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 16 of 20 (grade's copy at 800 ps) | 26 of 30, 16 of 20 |
+| timing models against the layout | within 3 ps | VIEWS20 | within 0.4 ps |
+| spare groups | every core site within 30 um of a free spare of each kind, at most 3% of cell area | SPARE20 | 18 cells used in 4 groups; a free spare of each kind within 41.0 um (reported) |
 
 The bench figures come from its `test=workload` run, and the hold buffers,
 skew, insertion, SLVT share, scan chains and spare groups from the own
-checks.
+checks. Release 2.0's SRAM power figures are the specification's scaled by
+the clock ratio (3.89, 3.34 and 1.34 mW).
+
+Release 2.0 designs out two thin spots of release 1.x:
+
+- Hold at FF. The flow repaired hold with all three corners loaded, where
+  one reference pin stands for the mean clock arrival of a port budget,
+  while sign-off takes each corner alone, and the flow timed the data ports
+  on their functional clocks only, where sign-off's shift mode times them
+  on scan_clk. On the grade's first layout this gave -1.3 ps in shift at
+  FF (rxq_rxdv[0]). The grade's flow tightens each port budget by the gap
+  between its reference pin and each corner's mean, and adds the data
+  ports' shift budgets to hold repair.
+- The IR peak. The SRAM clock feed buffers of one trunk stood stacked on
+  its driver. On the grade's layout that gave 3.24% on VSS and 2.61% on
+  VDD at `sram_clock_1_feed` (241.2, 66.4 um), over the limit. Each feed
+  now stands halfway to its branch buffer: PEAK_AFTER.
+
+The earlier releases' figures:
+
+| target | release 1.0 (run 06) | release 1.1 (run 09) | release 1.2 (run 10) |
+|---|---|---|---|
+| throughput | 20.833 / 20.833 | 20.833 / 20.833 | 20.833 / 20.833 |
+| key backlog, decision latency | 5, 70 | 5, 70 | 5, 70 |
+| setup at SS | +87.0 ps func, +777 ps shift | +77.4 ps func, +777 ps shift | +77.3 ps func, +777 ps shift |
+| hold at SS, TT, FF | worst +0.6 ps (shift, FF), +7.1 ps in func | worst +1.5 ps (shift, FF), +6.3 ps in func | worst +1.5 ps (shift, FF), +6.3 ps in func |
+| hold buffers | 2.67% (SRAM pins 1.02, scan 1.04, cross-domain 0.42, other 0.18) | 2.66% (1.02, 1.04, 0.42, 0.18) | 2.64% (1.01, 1.03, 0.42, 0.18) |
+| skew, core_clk insertion | 38.8 ps, 326 ps (SS) | 39.9 ps, 328 ps | 39.9 ps, 328 ps |
+| SLVT share | 2.96% | 2.96% | 2.93% |
+| static IR drop | 2.61% VDD, 1.56% VSS | 2.62%, 1.57% | 2.62%, 1.57% |
+| mutants | 26 of 30, 16 of 20 | 26 of 30, 16 of 20 | 26 of 30, 16 of 20 |
+| spare groups | none | none | 68 groups of 18 cells, 28.0 um, 0.84% |
 
 The ECO's own targets stand as goals in `signoff/rxc_port_prio.toml`, each
 with its derivation in `eco/port_prio/README.rst`. The figures are the
@@ -151,46 +168,58 @@ the sign-off's frozen check against release 1.2's routed DEF, in run 11.
 bash .ci/run
 ```
 
-It runs `make ci`: synthesis through global placement and scan stitching
-(which fails on an unconstrained endpoint, an SDC line that matches nothing,
-an illegal macro or an unconnected supply), the equivalence proof of the
-placed netlist against the RTL, the floorplan and scan check, `signoff run
---early` on the placed DEF, the project's own checks and their bad cases,
-the four-state check, `signoff run --only lock,design,bench,coverage,mutants`,
+It runs `make ci`. With release 2.0's checks added beside release 1.0's,
+CI took 1,456 s (run 13, beside a sign-off), past the 20 minutes it aims
+at, so release 2.0's flow stands in for release 1.0's there: synthesis of
+the grade's copy at 800 ps through global placement and scan stitching
+(`make grade-place`, which fails on an unconstrained endpoint, an SDC line
+that matches nothing, an illegal macro or an unconnected supply), the
+equivalence proof of the placed netlist against the grade's copy (`make
+grade-equiv`), `signoff run --early` on the placed DEF (`make
+grade-early`) and the floorplan and scan check (`make
+grade-check-floorplan`). Release 1.0's flow runs whole in `make signoff`.
+CI then runs the project's own checks on their bad cases (the scan cut on
+the grade's placed netlist), the four-state check of release 1.0's RTL,
+`signoff run --only lock,design,bench,coverage,mutants` on release 1.0,
 and `signoff run --only lock,design,bench` on the patched copies of
-release 1.1 (`make eco-bench`) and release 1.3 (`make pause-bench`). The own checks' bad cases include the spare
-check's (`tests/cases/spare_reach`, written by its `make_def.tcl`).
-`make signoff` builds every stage from a clean checkout to GDS, writes the
-views and checks the timing models, runs the own checks on the routed
-layout (`make own-checks`: skew, insertion and the hclk boundary at SS, TT
-and FF, Vt share, hold buffers by class, scan shift, four-state check and
-floorplan check), and then the whole sign-off of release 1.0. It then does
-the same for release 1.1 (`make eco-signoff`): the ECO stages on release
-1.0's routed database, the ECO's views and their check, the own checks on
-the ECO layout, and the whole sign-off with `signoff/rxc_port_prio.toml`,
-whose coverage and mutants run on the patched copy. Last comes release
-1.2 (`make spare-signoff`): the spare stages on release 1.1's routed
-database, their views and check, the own checks on the release 1.2 layout
-with the spare check (`make spare-own-checks`), and the whole sign-off with
-`signoff/rxc_spare_cells.toml`. Last comes release 1.3 (`make
-pause-signoff`): the fix on release 1.2's routed database, its views and
-their check, the comparison of the two GDS files by layer (`make
-pause-layers`), the own checks on the release 1.3 layout with the spare
-check reporting reach (`make pause-own-checks`), and the whole sign-off
-with `signoff/rxc_pause_disable.toml`. In run 11 the whole `make signoff`
-took 2 h 45 min on 8 threads, in two parts (see `runs/11-release-1.3.rst`). `make eco` builds the ECO layout alone from
-release 1.0's database, `make spares` builds release 1.2's layout and views
-alone from release 1.1's, and `make pause` builds release 1.3's layout,
-views and layer list alone from release 1.2's.
+release 1.1 (`make eco-bench`), release 1.3 (`make pause-bench`) and
+release 2.0 at 800 ps (`make grade-bench`). The bad cases include the
+spare check's (`tests/cases/spare_reach` and `spare_used`), the spare
+access check's (`tests/cases/spare_access`, cut from release 1.2's layout
+by its `make_def.tcl`) and the SDC derivation's (`tests/cases/derive_sdc`).
+CI_TIME
+
+`make signoff` builds the five layouts from a clean checkout, two at a
+time (release 2.0's flow beside release 1.0's and the ECO chain, each run
+on 8 threads), and then signs them off one at a time. For release 1.0 it
+writes the views and checks the timing models, runs the own checks on the
+routed layout (`make own-checks`: skew, insertion and the hclk boundary at
+SS, TT and FF, Vt share, hold buffers by class, scan shift, four-state
+check and floorplan check) and the whole sign-off. It then does the same
+for release 1.1 (`make eco-signoff`, with `signoff/rxc_port_prio.toml`),
+release 1.2 (`make spare-signoff`, with the spare check), release 1.3
+(`make pause-signoff`, with the comparison of the two GDS files by layer
+and the spare check reporting reach) and release 2.0 (`make
+grade-signoff`): the grade's views and their check, the difference of its
+hand-off SDC from release 1.3's, the own checks with the four-state check
+at 800 ps, the spare check and the spare access check, the whole sign-off
+with `signoff/rxc_1g25.toml`, and the comparison of the flow's slack with
+sign-off's on the worst paths (`make grade-correlation`). SIGNOFF_TIME
+`make eco`, `make spares` and `make pause` build releases 1.1, 1.2 and
+1.3 alone from the release before, and `make grade` builds release 2.0's
+layout, views and SDC difference alone.
 
 ## Hand-off views
 
 `make views` writes release 1.0's views from its routed layout into
 `build/rxc/views/`, `make eco-views` writes release 1.1's from the ECO
 layout into `build/port_prio/views/`, `make spare-views` writes release
-1.2's from the spare layout into `build/spare_cells/views/`, and `make
+1.2's from the spare layout into `build/spare_cells/views/`, `make
 pause-views` writes release 1.3's from the fixed layout into
-`build/pause_disable/views/`, with the same files.
+`build/pause_disable/views/`, and `make grade-views` writes release 2.0's
+into `build/grade/views/`, with the same files. Release 2.0's SDC of each
+mode has core_clk at 800 ps and hclk at 3,200 ps, and its timing models
+are of the 1.25 GHz layout, so its views never mix with release 1.3's.
 
 | view | file |
 |---|---|
@@ -203,15 +232,17 @@ pause-views` writes release 1.3's from the fixed layout into
 
 The abstract and the two models are committed, release 1.0's in `views/`,
 release 1.1's in `eco/port_prio/views/`, release 1.2's in
-`eco/spare_cells/views/` and release 1.3's in `eco/pause_disable/views/`,
-and each sign-off fails where they differ from the ones just built. After a routed run they are taken
+`eco/spare_cells/views/`, release 1.3's in `eco/pause_disable/views/` and
+release 2.0's in `grade/views/`, and each sign-off fails where they differ
+from the ones just built. After a routed run they are taken
 over with `cp build/rxc/views/rxc_top.lef build/rxc/views/rxc_top_*.lib views/`,
 and after an ECO run with the same command from `build/port_prio/views`
 into `eco/port_prio/views/`, for release 1.2 from
 `build/spare_cells/views` into `eco/spare_cells/views/`, and for release
-1.3 from `build/pause_disable/views` into `eco/pause_disable/views/`. The
-four releases' abstracts hold the same pins and shapes; release 1.3's lists
-the supply pins first.
+1.3 from `build/pause_disable/views` into `eco/pause_disable/views/`, and
+for release 2.0 from `build/grade/views` into `grade/views/`. The five
+releases' abstracts hold the same signal pins and shapes; release 1.3's
+lists the supply pins first.
 
 Each model is written in a session that has only its own corner loaded,
 from the functional SDC without its driving cells. The reset inputs and
@@ -245,10 +276,12 @@ The block is flat, so there is no flat-timing script across a hierarchy.
 | `model/`, `tb/` | reference model and top-level testbench |
 | `constraints/` | `func.sdc`, `shift.sdc` for sign-off, `flow.sdc` for the flow |
 | `flow/` | one Tcl script per stage, settings |
-| `scripts/` | own checks: floorplan, clocks, Vt share, hold buffers, timing models, spare cells |
-| `signoff/` | sign-off configurations (`rxc.toml` for release 1.0, `rxc_port_prio.toml` for release 1.1, `rxc_spare_cells.toml` for release 1.2), locked limits, pending items |
+| `scripts/` | own checks: floorplan, clocks, Vt share, hold buffers, timing models, spare cells, spare pin access, flow-to-sign-off timing comparison |
+| `signoff/` | sign-off configurations (`rxc.toml` for release 1.0, `rxc_port_prio.toml` for release 1.1, `rxc_spare_cells.toml` for release 1.2, `rxc_pause_disable.toml` for release 1.3, `rxc_1g25.toml` for release 2.0), locked limits, pending items |
 | `doc/` | plan, interface, integration notes, review table, layout picture |
 | `views/` | abstract and timing models of release 1.0, written by `make views` |
 | `eco/port_prio/` | release 1.1's ECO: patches, design description, layout stages, notes, views and picture |
 | `eco/spare_cells/` | release 1.2's ECO: group contents, layout stages, notes, views and picture |
+| `eco/pause_disable/` | release 1.3's metal-only fix: patches, mapping, layout stages, notes, views and picture |
+| `grade/` | release 2.0: bench patch, SDC figures, settings, design description, notes, views and picture |
 | `runs/` | run table and records |

@@ -241,6 +241,8 @@ check-views: $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib
 # placed one. The four-state check runs on the RTL unless XCHECK_NETLIST
 # names a netlist.
 SCAN_NETLIST ?= $(firstword $(wildcard $(BUILD)/final.v) $(BUILD)/place.v)
+# The chain report that goes with SCAN_NETLIST.
+SCAN_REPORT ?= $(BUILD)/reports/scan_chains.rpt
 XCHECK_NETLIST ?=
 XCHECK_TB ?= tb/rxc_xcheck_tb.sv
 XCHECK_ARGS ?=
@@ -313,7 +315,7 @@ scan-sim-selftest: $(SCAN_NETLIST)
 	@tclsh tests/cases/scan_cut/cut_chain.tcl $< $(BUILD)/selftest/scan_cut.v 5 400
 	@$(call rvt_copy,$(BUILD)/selftest/scan_cut.v,$(BUILD)/selftest/scan_cut_rvt.v)
 	@printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(BUILD)/selftest/scan_cut_rvt.v tb/rxc_scan_tb.sv > $(BUILD)/selftest/scan_cut.f
-	$(call expect_failure,scan_cut,$(call simulate_netlist,$(BUILD)/selftest/scan_cut.f,rxc_scan_tb) +chain_report=$(BUILD)/reports/scan_chains.rpt)
+	$(call expect_failure,scan_cut,$(call simulate_netlist,$(BUILD)/selftest/scan_cut.f,rxc_scan_tb) +chain_report=$(SCAN_REPORT))
 
 xcheck-selftest:
 	@rm -rf $(BUILD)/selftest/xcheck_reset
@@ -386,7 +388,7 @@ bench:
 .PHONY: ci-selftest
 ci-selftest: check-floorplan-selftest clock-report-selftest vt-report-selftest hold-report-selftest xcheck-selftest \
     spare-check-selftest spare-access-selftest derive-sdc-selftest grade-place
-	$(MAKE) scan-sim-selftest SCAN_NETLIST=$(GRADE_BUILD)/place.v
+	$(MAKE) scan-sim-selftest SCAN_NETLIST=$(GRADE_BUILD)/place.v SCAN_REPORT=$(GRADE_BUILD)/reports/scan_chains.rpt
 
 ci: grade-place grade-equiv grade-early grade-check-floorplan ci-selftest xcheck bench eco-bench pause-bench grade-bench
 

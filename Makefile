@@ -5,13 +5,14 @@ MATCH_UNITS ?= 8
 RTL_FILES ?= rtl/rxc_pkg.sv $(filter-out rtl/rxc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FLOW_SDC ?= constraints/flow.sdc
 FLOW_SETTINGS ?=
+FLOW_PINS ?=
 FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_DIR ?= /opt/signoff
 MACROS := fakeram7_64x256 fakeram_256x128 fakeram7_256x32
 
 include tools/tools.mk
 
-export FLOW_HOME SIGNOFF_DIR TOP MATCH_UNITS MACROS RTL_FILES FLOW_SETTINGS
+export FLOW_HOME SIGNOFF_DIR TOP MATCH_UNITS MACROS RTL_FILES FLOW_SETTINGS FLOW_PINS
 export BUILD_DIR := $(BUILD)
 export NETLIST := $(BUILD)/synth.v
 export SDC_FILE := $(FLOW_SDC)
@@ -60,7 +61,7 @@ $(BUILD)/synth.v: $(BUILD)/stamps/synth.sum
 	$(call run_stage,synth,$(SYNTH))
 
 # FLOORPLAN
-INPUTS_floorplan = $(BUILD)/synth.v flow/settings.tcl $(FLOW_SETTINGS) flow/floorplan.tcl flow/pdn.tcl
+INPUTS_floorplan = $(BUILD)/synth.v flow/settings.tcl $(FLOW_SETTINGS) $(FLOW_PINS) flow/floorplan.tcl flow/pdn.tcl
 WORDS_floorplan = $(PNR) $(PNR_VERSION)
 $(BUILD)/stamps/floorplan.sum: $(BUILD)/synth.v
 $(BUILD)/floorplan.odb: $(BUILD)/stamps/floorplan.sum
@@ -883,13 +884,13 @@ GRADE_CONFIG := signoff/rxc_1g25.toml
 GRADE_VIEWS := $(GRADE_BUILD)/views
 GRADE_PERIOD_NS := 0.8
 GRADE_MAKE = $(MAKE) BUILD=$(GRADE_BUILD) RTL_FILES="$(GRADE_RTL)" FLOW_SDC=$(GRADE_SDC)/flow.sdc \
-    FLOW_SETTINGS=$(GRADE_DIR)/settings.tcl CTS_START=$(GRADE_BUILD)/spares.odb
+    FLOW_SETTINGS=$(GRADE_DIR)/settings.tcl FLOW_PINS=$(GRADE_DIR)/pins.tcl CTS_START=$(GRADE_BUILD)/spares.odb
 
 # The rules below serve the top call of make, not the grade's own.
 ifneq ($(BUILD),$(GRADE_BUILD))
 .PHONY: grade grade-src grade-sdc grade-synth grade-place grade-route grade-final grade-views grade-check-views
 .PHONY: grade-equiv grade-early grade-check-floorplan grade-bench grade-own-checks grade-spare-check grade-spare-access
-.PHONY: grade-sdc-diff grade-signoff derive-sdc-selftest
+.PHONY: grade-sdc-diff grade-signoff derive-sdc-selftest grade-pins
 grade: grade-final grade-views grade-sdc-diff
 grade-src: $(GRADE_SRC)/.patched
 grade-sdc: $(GRADE_SDC)/flow.sdc $(GRADE_SDC)/func.sdc $(GRADE_SDC)/shift.sdc
@@ -963,6 +964,12 @@ grade-views: grade-final
 
 grade-check-views: grade-views
 	$(GRADE_CHECKS) check-views check-views-selftest
+
+# The grade keeps release 1.3's pins: grade/pins.tcl is written from its
+# routed DEF and committed, so that the grade's flow needs no layout of
+# releases 1.1 to 1.3. The sign-off's frozen check compares the result.
+grade-pins: pause-final
+	python3 flow/pins_from_def.py $(PAUSE_BUILD)/final.def $(GRADE_DIR)/pins.tcl
 
 # The grade's hand-off SDC of each mode against release 1.3's.
 grade-sdc-diff: grade-views pause-views

@@ -182,15 +182,40 @@ set regions [dict create \
     right "right:10-[expr {int($east_bottom - 2)}]" \
     bottom "bottom:12-[expr {int($buffer_left - 2)}]" \
     left "left:16-[expr {int($die_top - 10)}]"]
-place_pin -pin_name core_clk -layer M4 -location {0 4.0} -force_to_die_boundary
-place_pin -pin_name core_rst_n -layer M4 -location {0 8.0} -force_to_die_boundary
-place_pin -pin_name hclk -layer M5 -location {4.0 0} -force_to_die_boundary
-dict for {side patterns} $pin_sides {
-    set_io_pin_constraint -region [dict get $regions $side] -pin_names [get_ports $patterns]
+# A layout that keeps a released block's pins (FLOW_PINS) gives each pin
+# the shape that release has, since the pin placer's choice follows the
+# netlist and moves pins when the netlist changes.
+proc keep_pin {name layer x1 y1 x2 y2 status} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "keep_pin: no port $name" }
+    if {$::pin_units != [$block getDbUnitsPerMicron]} {
+        error "keep_pin: the pin list is in $::pin_units units a micron, the design in [$block getDbUnitsPerMicron]"
+    }
+    foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2
+    # The database calls DEF's FIXED status FIRM.
+    $bpin setPlacementStatus [string map {FIXED FIRM} $status]
 }
-# North and south pins keep to M5, because the M7 supply straps run out to
-# the die edge, where pins on M7 shorted to them.
-place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks
+if {[info exists ::env(FLOW_PINS)] && $::env(FLOW_PINS) ne ""} {
+    source $::env(FLOW_PINS)
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[[$bterm getNet] getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+            error "keep_pin: port [$bterm getName] has no pin in $::env(FLOW_PINS)"
+        }
+    }
+} else {
+    place_pin -pin_name core_clk -layer M4 -location {0 4.0} -force_to_die_boundary
+    place_pin -pin_name core_rst_n -layer M4 -location {0 8.0} -force_to_die_boundary
+    place_pin -pin_name hclk -layer M5 -location {4.0 0} -force_to_die_boundary
+    dict for {side patterns} $pin_sides {
+        set_io_pin_constraint -region [dict get $regions $side] -pin_names [get_ports $patterns]
+    }
+    # North and south pins keep to M5, because the M7 supply straps run out to
+    # the die edge, where pins on M7 shorted to them.
+    place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks
+}
 
 # POWER GRID
 source flow/pdn.tcl

@@ -873,10 +873,10 @@ and timing models in place of release 1.3's.
    * - SRAM power
      - the specification's figures scaled by the clock ratio and rounded up: 3.89 mW for each 64x256, 3.34 mW for each 256x128, 1.34 mW for the 256x32
    * - power and IR drop
-     - POWER20
+     - 130.4 mW at TT on the workload (run 13, an estimate, since the SRAM figures are the specification's scaled ones); static IR drop 1.01% on VDD and 1.05% on VSS
 
-The mean clock arrivals of release 2.0 at SS (run RUN20, sign-off) are
-ARRIVALS20.  A chip that balances its registers on the AXI4-Stream and
+The mean clock arrivals of release 2.0 at SS (run 13, sign-off) are
+not yet extracted from the sign-off reports; core_clk reaches its registers 226.6 to 336.7 ps after the pin (FF to SS) and hclk 190.8 to 326.9 ps (own clock check).  A chip that balances its registers on the AXI4-Stream and
 AHB-Lite paths to release 1.3's arrivals must balance them again.
 
 The hand-off SDC of each mode differs from release 1.3's in the periods,

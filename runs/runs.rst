@@ -142,3 +142,25 @@ cross-domain and functional repairs.
      - 15,971
      - 2.64% (1.01, 1.03, 0.42, 0.18)
      - `release 1.3 <11-release-1.3.rst>`_
+   * - 12
+     - working tree on ``941c97a``, ``7d8ed06``, ``566eac3``
+     - grade layouts A, B, C, sign-off checks by ``--only``
+     - +48.6 (C)
+     - 0
+     - +6.8 (C, FF)
+     - none
+     - 0
+     - 15,930
+     - see run 13
+     - `grade trials <12-grade-trials.rst>`_
+   * - 13
+     - ``566eac3``, ``1865bf1``
+     - sign-off of five releases: 1.0 to 1.3 SIGNOFF PASS, 2.0 FAIL (frozen on C, then hold on D)
+     - +70.2 (D)
+     - 0
+     - -1.9 (D, shift, FF)
+     - none
+     - 0
+     - 16,051
+     - 3.57% (1.29, 1.19, 0.88, 0.22)
+     - `release 2.0 <13-release-2.0.rst>`_

@@ -22,7 +22,7 @@ release 1.0's `doc/layout.png`.
 
 ## Releases
 
-**Release 2.0, the 1.25 GHz grade: RELEASE_STATUS** Release 2.0 is release
+**Release 2.0, the 1.25 GHz grade: not signed off.** Release 2.0 is release
 1.3's function, ports, outline and pin placement, implemented afresh from
 synthesis with core_clk at 800 ps and hclk at 3,200 ps, so that a chip
 whose core PLL runs at 1.25 GHz can take its abstract in place of release
@@ -33,7 +33,7 @@ by make from the release's SDC files, replacing each figure that a period
 sets (`grade/sdc_figures.txt`), and its stages are the project's flow run
 again with its own settings (`grade/settings.tcl`). Its 68 spare groups are
 designed in, placed before the clock tree (see `grade/README.rst`).
-RELEASE_RUN
+The candidate is commit `1865bf1`, which keeps release 1.3's pins (`grade/pins.tcl`); its routed DEF has sha256 `5c53273a51c7...d4f4836d` (run 13). Its sign-off passes every check but one: hold in shift at FF misses by 1.9 ps on `scan_in[1]` (listed in `signoff/pending`), so its views are not for hand-off yet.
 
 **Release 1.3: signed off.** Release 1.3 holds `pause_req[p]` low while
 `CTRL.PORT_EN[p]` is 0 and reads revision 2 in `ID` (0x5258_4302). It is a
@@ -41,7 +41,7 @@ metal-only fix on release 1.2's routed database: 18 spare cells are wired
 into the logic, no cell is added, removed, moved or resized, and the masks
 of M2, V1, V2, M3, V3 and M4 are made again, with every other layer kept
 (see `eco/pause_disable/README.rst`). Release 1.3 is commit `9bbb473`.
-RELEASE13_RUN
+Make rebuilds its routed DEF bit for bit (sha256 `b7551fa58fb2...6a9b4381`, run 13).
 
 **Releases 1.0 to 1.2: signed off.** Release 1.0 is commit `79d53e6` (run
 06), release 1.1, a default priority for untagged frames on each port
@@ -72,7 +72,7 @@ of 307.80 x 205.20 um (63,161 um2) in a die of 312.12 x 209.52 um
 ## Targets
 
 SS is 0.63 V and 100 C, with 5% OCV and 3% setup uncertainty, at each
-grade's own clocks. Release 2.0's figures come from RELEASE20_RUNREF and
+grade's own clocks. Release 2.0's figures come from run 13 and
 release 1.3's from run 11 (see `runs/`).
 
 | target | limit | release 2.0 (1.25 GHz) | release 1.3 (1.125 GHz) |
@@ -81,17 +81,17 @@ release 1.3's from run 11 (see `runs/`).
 | key backlog | at most 5 | 4 | 5 |
 | decision latency | at most 76 cycles | 70 | 70 |
 | synthesized cells | at most 100,000 | 86,670 (release 1.3's copy at 888.9 ps: 87,143) | 87,143 (copy) |
-| setup at SS | met in both modes | SETUP20 | +52.3 ps func, +777 ps shift |
-| hold at SS, TT, FF | met in both modes; aim of release 2.0: 5 ps | HOLD20 | worst +1.5 ps (shift, FF), +6.3 ps in func |
-| hold buffers | at most 10% of cell area | HOLDBUF20 | 2.64%, release 1.1's buffers |
-| skew per clock | at most 80 ps | SKEW20 | core_clk 39.9 ps, others 9 to 12 ps (SS) |
-| core_clk insertion | at most 350 ps | INS20 | 328 ps (SS) |
-| SLVT share | at most 28% of cells | SLVT20 | 2.93% |
-| static IR drop | at most 3% per rail | IR20 | 2.62% VDD, 1.57% VSS (estimate) |
+| setup at SS | met in both modes | +70.2 ps func, +700.6 ps shift | +52.3 ps func, +777 ps shift |
+| hold at SS, TT, FF | met in both modes; aim of release 2.0: 5 ps | **-1.9 ps (shift, FF, scan_in[1]), missed**; +1.5 ps shift SS, +0.9 ps shift TT, +3.0 ps func FF | worst +1.5 ps (shift, FF), +6.3 ps in func |
+| hold buffers | at most 10% of cell area | 3.57% (SRAM pins 1.29, scan 1.19, cross-domain 0.88, other 0.22) | 2.64%, release 1.1's buffers |
+| skew per clock | at most 80 ps | core_clk 52.9 ps, others 8 to 13 ps (SS) | core_clk 39.9 ps, others 9 to 12 ps (SS) |
+| core_clk insertion | at most 350 ps | 336.7 ps (SS) | 328 ps (SS) |
+| SLVT share | at most 28% of cells | 5.04% | 2.93% |
+| static IR drop | at most 3% per rail | 1.01% VDD, 1.05% VSS (estimate) | 2.62% VDD, 1.57% VSS (estimate) |
 | scan chains | 24, within 10% | 24 of 926 to 927 flops, shift simulation passes; 68 spare flops in none | release 1.1's, passes |
 | mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 16 of 20 (grade's copy at 800 ps) | 26 of 30, 16 of 20 |
-| timing models against the layout | within 3 ps | VIEWS20 | within 0.4 ps |
-| spare groups | every core site within 30 um of a free spare of each kind, at most 3% of cell area | SPARE20 | 18 cells used in 4 groups; a free spare of each kind within 41.0 um (reported) |
+| timing models against the layout | within 3 ps | within 0.4 ps (24 arcs, SS and FF) | within 0.4 ps |
+| spare groups | every core site within 30 um of a free spare of each kind, at most 3% of cell area | 68 groups of 18 cells, 0.84%, every kind free within 30 um (group reach 29.0 um); 3 XOR2 outputs without an access point, design wiring (listed) | 18 cells used in 4 groups; a free spare of each kind within 41.0 um (reported) |
 
 The bench figures come from its `test=workload` run, and the hold buffers,
 skew, insertion, SLVT share, scan chains and spare groups from the own
@@ -111,7 +111,7 @@ Release 2.0 designs out two thin spots of release 1.x:
 - The IR peak. The SRAM clock feed buffers of one trunk stood stacked on
   its driver. On the grade's layout that gave 3.24% on VSS and 2.61% on
   VDD at `sram_clock_1_feed` (241.2, 66.4 um), over the limit. Each feed
-  now stands halfway to its branch buffer: PEAK_AFTER.
+  now stands halfway to its branch buffer: on the released layout (run 13) 1.01% on VDD and 1.05% on VSS, at `clkbuf_leaf_169__06906_` (165.9, 151.5 um).
 
 The earlier releases' figures:
 
@@ -187,7 +187,7 @@ release 2.0 at 800 ps (`make grade-bench`). The bad cases include the
 spare check's (`tests/cases/spare_reach` and `spare_used`), the spare
 access check's (`tests/cases/spare_access`, cut from release 1.2's layout
 by its `make_def.tcl`) and the SDC derivation's (`tests/cases/derive_sdc`).
-CI_TIME
+With release 2.0 in place of release 1.0, CI passed in 565 s on a clean clone of `cbe72dd` and in 685 s on `1865bf1` (run 13, each beside a sign-off).
 
 `make signoff` builds the five layouts from a clean checkout, two at a
 time (release 2.0's flow beside release 1.0's and the ECO chain, each run
@@ -204,7 +204,7 @@ grade-signoff`): the grade's views and their check, the difference of its
 hand-off SDC from release 1.3's, the own checks with the four-state check
 at 800 ps, the spare check and the spare access check, the whole sign-off
 with `signoff/rxc_1g25.toml`, and the comparison of the flow's slack with
-sign-off's on the worst paths (`make grade-correlation`). SIGNOFF_TIME
+sign-off's on the worst paths (`make grade-correlation`). On a clean clone of `566eac3`, `make signoff` took 9,806 s (2 h 43 min, run 13): releases 1.0 to 1.3 passed and release 2.0 failed the frozen check on its pins. After `1865bf1`, `make grade-signoff` on the same build folder took 2,505 s and release 2.0 failed hold in shift at FF by 1.9 ps (see `signoff/pending`), so `make grade-correlation` did not run there. A single uninterrupted `make signoff` of `1865bf1` was not run.
 `make eco`, `make spares` and `make pause` build releases 1.1, 1.2 and
 1.3 alone from the release before, and `make grade` builds release 2.0's
 layout, views and SDC difference alone.

@@ -6,7 +6,9 @@ set reports $build/reports
 read_corner_libraries
 read_db $build/cts.odb
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE) $port_budget_guard
+if {!$budgets_on_wires} {
+    read_constraints $::env(SDC_FILE) $port_budget_guard
+}
 set_wire_values
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_trunk_layers
 set_dont_use $repair_dont_use
@@ -23,6 +25,9 @@ report_wire_length -global_route -summary > $reports/route_global_wires.rpt
 # Wires are now known to the gcell, so setup and hold are checked once more
 # at every corner. The cells that move are routed again incrementally.
 estimate_parasitics -global_routing
+if {$budgets_on_wires} {
+    read_constraints $::env(SDC_FILE) $port_budget_guard
+}
 report_slack_table $reports/route_global_slack.rpt
 global_route -start_incremental
 repair_design
@@ -78,5 +83,8 @@ report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -di
 report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/route_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_electrical.rpt
 report_wire_length -detailed_route -summary > $reports/route_wires.rpt
+if {$budgets_on_wires} {
+    report_budget_references $reports/route_references.rpt
+}
 report_design_area > $reports/route_area.rpt
 report_cell_usage > $reports/route_cells.rpt

@@ -179,6 +179,44 @@ proc reference_gaps {clock pin} {
     return $gaps
 }
 
+# PORT BUDGETS ON WIRES
+# The register that a budget counts from is chosen when the constraints are
+# read, at the clock arrivals of that moment, and stays. At the start of the
+# routing stage no wire is known yet, and on the grade's first routed layout
+# the register so chosen for scan_clk stood 10 ps after the mean on the
+# extracted wires at FF, where sign-off, which reads its wires first, chose
+# one at the mean: the flow read hold on scan_in 10 ps better than sign-off.
+# With this set, the routing stage reads the constraints once the global
+# routes give the wires, and reports at its end how far each chosen register
+# lies from the mean on the extracted wires.
+set budgets_on_wires 0
+
+# The gap of each chosen register to the mean at every corner, as the wires
+# now stand. The constraints give scan_mode a budget on scan_clk, and that
+# data arrival reaches the register clock pins through the root muxes, where
+# the arrival report mixes it with the clock's own. scan_clk's registers are
+# therefore measured last, with scan_mode held at 1 as in shift. This ends
+# the timing of the session.
+proc report_budget_references {file} {
+    set keys [lsort [array names ::reference_gap]]
+    set scan [lsearch -all -inline -glob $keys scan_clk,*]
+    set lines {}
+    foreach key [concat [lsearch -all -inline -not -glob $keys scan_clk,*] [list hold] $scan] {
+        if {$key eq "hold"} {
+            set_case_analysis 1 [get_ports scan_mode]
+            continue
+        }
+        regexp {^([^,]+),(.*)$} $key -> clock pin
+        unset ::reference_gap($key)
+        set gaps [reference_gaps $clock [get_pins $pin]]
+        lappend lines [format "%-10s %-60s %s" $clock $pin [lmap gap $gaps {format %+.1f $gap}]]
+    }
+    set report [open $file w]
+    puts $report [format "%-10s %-60s %s" clock "reference register" "gap to the mean by corner (ps)"]
+    puts $report [join $lines \n]
+    close $report
+}
+
 proc guarded_port_delay {command kind args} {
     set at [lsearch -exact $args -reference_pin]
     set side [expr {"-min" in $args ? "min" : ("-max" in $args ? "max" : "")}]
@@ -187,6 +225,9 @@ proc guarded_port_delay {command kind args} {
     }
     set pin [lindex [get_pins [lindex $args $at+1]] 0]
     set clock [lindex $args [lsearch -exact $args -clock]+1]
+    if {![info exists ::budget_reference($clock)]} {
+        set ::budget_reference($clock) $pin
+    }
     set gaps [reference_gaps $clock $pin]
     set late [expr {max(0.0, [tcl::mathfunc::max {*}$gaps])}]
     set early [expr {max(0.0, -[tcl::mathfunc::min {*}$gaps])}]
@@ -218,8 +259,16 @@ proc guarded_port_delay {command kind args} {
 set shift_hold_inputs {}
 set shift_hold_outputs {}
 
+# They count from the register that the constraints chose for scan_clk. A
+# second search, once the constraints have given scan_mode its budget on
+# scan_clk, would read that data arrival at the register clock pins through
+# the root muxes and choose a register up to 24 ps from the mean.
 proc add_shift_hold_budgets {} {
-    set edge [at_mean_arrival scan_clk]
+    if {[info exists ::budget_reference(scan_clk)]} {
+        set edge [list -clock scan_clk -reference_pin $::budget_reference(scan_clk)]
+    } else {
+        set edge [at_mean_arrival scan_clk]
+    }
     foreach {kind ports} [list input $::shift_hold_inputs output $::shift_hold_outputs] {
         if {[llength $ports]} {
             guarded_port_delay set_${kind}_delay $kind -add_delay {*}$edge -min 0 [get_ports $ports]

@@ -10,6 +10,13 @@ set sram_feed_share 0.5
 # corner as sign-off reads it.
 set port_budget_guard 1
 
+# The routing stage reads the constraints on global routes, not before them,
+# so that each budget counts from a register at the mean on real wires. On
+# layout D (run 13) the register chosen before any wire stood 10 ps after the
+# mean on the extracted wires at FF, and sign-off read -1.9 ps of hold on
+# scan_in[1] in shift where the flow read +8.6 ps.
+set budgets_on_wires 1
+
 # The data ports get their shift budgets on scan_clk in hold repair too. In
 # the first trial layout, sign-off read -1.3 ps of hold at FF in shift from
 # rxq_rxdv[0], where the flow, which timed that port on rxq_clk alone, read
@@ -23,10 +30,17 @@ set shift_hold_outputs {
     ahb_hrdata* ahb_hreadyout ahb_hresp pause_req*
 }
 
+# HOLD MARGIN
+# On layout D, sign-off read hold on the SRAM write-data pins at FF up to
+# 3.3 ps below the flow (its own extraction and a smaller reconvergence
+# credit: +3.0 ps against +6.3 ps on channel_wdata[187] to wd_in[187]). To
+# keep the aim of 5 ps at every corner as sign-off reads it, repair aims at
+# 9 ps after the tree and on the extracted wires.
+set hold_margin 9.0
+
 # SETUP MARGIN
 # On the first layout with spares the flow read setup up to 10.4 ps better
 # than sign-off on the worst paths of hclk and core_clk at SS (a lockup
 # latch into an SI pin, and m_axis_tready), and up to 16 ps worse on the
-# others, so repair aims 12 ps past zero. Hold read within 0.3 ps of
-# sign-off at FF, so hold_margin stays at 5 ps.
+# others, so repair aims 12 ps past zero.
 set setup_margin 12.0

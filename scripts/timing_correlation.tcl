@@ -50,12 +50,14 @@ foreach {mode corner check} {func SS setup shift SS setup func FF hold shift FF 
 
 # THE FLOW'S READING
 # The routed database, its extracted wires, all three corners and the
-# flow's constraints, as the routing stage reads them at its end.
+# flow's constraints. The wires are read first, so that each port budget
+# counts from the register that the extracted wires put at the mean, as
+# sign-off reads it.
 read_corner_libraries
 read_db $design
 set ::clock_tree_built 1
-read_constraints $::env(CHECK_SDC) $port_budget_guard
 read_spef $::env(CHECK_SPEF)
+read_constraints $::env(CHECK_SDC) $port_budget_guard
 
 proc path_end {name} {
     set pattern [string map {[ \\[ ] \\]} $name]

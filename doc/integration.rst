@@ -873,11 +873,43 @@ and timing models in place of release 1.3's.
    * - SRAM power
      - the specification's figures scaled by the clock ratio and rounded up: 3.89 mW for each 64x256, 3.34 mW for each 256x128, 1.34 mW for the 256x32
    * - power and IR drop
-     - 130.4 mW at TT on the workload (run 13, an estimate, since the SRAM figures are the specification's scaled ones); static IR drop 1.01% on VDD and 1.05% on VSS
+     - 130.4 mW at TT on the workload (run 14, an estimate, since the SRAM figures are the specification's scaled ones); static IR drop 1.02% on VDD and 1.06% on VSS
 
-The mean clock arrivals of release 2.0 at SS (run 13, sign-off) are
-not yet extracted from the sign-off reports; core_clk reaches its registers 226.6 to 336.7 ps after the pin (FF to SS) and hclk 190.8 to 326.9 ps (own clock check).  A chip that balances its registers on the AXI4-Stream and
-AHB-Lite paths to release 1.3's arrivals must balance them again.
+The mean clock arrivals of release 2.0 at its registers, as sign-off
+found them for the port budgets (run 14; scan_clk in shift mode, the
+others in function), are:
+
+.. list-table:: Mean clock arrival at the registers (ps), release 2.0, sign-off of run 14
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - 293.6
+     - 229.1
+     - 195.4
+   * - ``hclk``
+     - 301.7
+     - 225.2
+     - 183.8
+   * - ``rx10_clk``
+     - 183.8
+     - 138.5
+     - 115.0
+   * - ``rxq_clk``
+     - 212.4
+     - 162.0
+     - 135.6
+   * - ``scan_clk``
+     - 326.5
+     - 254.1
+     - 216.5
+
+core_clk reaches its last register 226.5 to 336.9 ps after the pin (FF to
+SS, own clock check).  A chip that balances its registers on the
+AXI4-Stream and AHB-Lite paths to release 1.3's arrivals must balance them again.
 
 The hand-off SDC of each mode differs from release 1.3's in the periods,
 the uncertainties, the bounds above and the reference pins, which name

@@ -164,3 +164,14 @@ cross-domain and functional repairs.
      - 16,051
      - 3.57% (1.29, 1.19, 0.88, 0.22)
      - `release 2.0 <13-release-2.0.rst>`_
+   * - 14
+     - ``67c7036``
+     - cause of run 13's hold miss (port budgets read before any wire); grade layout E, SIGNOFF PASS
+     - +49.2 (E)
+     - 0
+     - +10.0 (E, FF, both modes)
+     - none
+     - 0
+     - 16,188
+     - 4.55% (1.14, 2.37, 0.70, 0.34)
+     - `release 2.0, hold at the port budgets <14-release-2.0-hold.rst>`_

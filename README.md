@@ -22,7 +22,7 @@ release 1.0's `doc/layout.png`.
 
 ## Releases
 
-**Release 2.0, the 1.25 GHz grade: not signed off.** Release 2.0 is release
+**Release 2.0, the 1.25 GHz grade: signed off.** Release 2.0 is release
 1.3's function, ports, outline and pin placement, implemented afresh from
 synthesis with core_clk at 800 ps and hclk at 3,200 ps, so that a chip
 whose core PLL runs at 1.25 GHz can take its abstract in place of release
@@ -33,7 +33,10 @@ by make from the release's SDC files, replacing each figure that a period
 sets (`grade/sdc_figures.txt`), and its stages are the project's flow run
 again with its own settings (`grade/settings.tcl`). Its 68 spare groups are
 designed in, placed before the clock tree (see `grade/README.rst`).
-The candidate is commit `1865bf1`, which keeps release 1.3's pins (`grade/pins.tcl`); its routed DEF has sha256 `5c53273a51c7...d4f4836d` (run 13). Its sign-off passes every check but one: hold in shift at FF misses by 1.9 ps on `scan_in[1]` (listed in `signoff/pending`), so its views are not for hand-off yet.
+Its layout is that of commit `67c7036`, which keeps release 1.3's pins
+(`grade/pins.tcl`) and reads the port budgets on routed wires; its routed
+DEF has sha256 `c4b1f012a587...0464af53e6`, and its whole sign-off gives
+SIGNOFF PASS (run 14).
 
 **Release 1.3: signed off.** Release 1.3 holds `pause_req[p]` low while
 `CTRL.PORT_EN[p]` is 0 and reads revision 2 in `ID` (0x5258_4302). It is a
@@ -72,7 +75,7 @@ of 307.80 x 205.20 um (63,161 um2) in a die of 312.12 x 209.52 um
 ## Targets
 
 SS is 0.63 V and 100 C, with 5% OCV and 3% setup uncertainty, at each
-grade's own clocks. Release 2.0's figures come from run 13 and
+grade's own clocks. Release 2.0's figures come from run 14 and
 release 1.3's from run 11 (see `runs/`).
 
 | target | limit | release 2.0 (1.25 GHz) | release 1.3 (1.125 GHz) |
@@ -81,17 +84,17 @@ release 1.3's from run 11 (see `runs/`).
 | key backlog | at most 5 | 4 | 5 |
 | decision latency | at most 76 cycles | 70 | 70 |
 | synthesized cells | at most 100,000 | 86,670 (release 1.3's copy at 888.9 ps: 87,143) | 87,143 (copy) |
-| setup at SS | met in both modes | +70.2 ps func, +700.6 ps shift | +52.3 ps func, +777 ps shift |
-| hold at SS, TT, FF | met in both modes; aim of release 2.0: 5 ps | **-1.9 ps (shift, FF, scan_in[1]), missed**; +1.5 ps shift SS, +0.9 ps shift TT, +3.0 ps func FF | worst +1.5 ps (shift, FF), +6.3 ps in func |
-| hold buffers | at most 10% of cell area | 3.57% (SRAM pins 1.29, scan 1.19, cross-domain 0.88, other 0.22) | 2.64%, release 1.1's buffers |
-| skew per clock | at most 80 ps | core_clk 52.9 ps, others 8 to 13 ps (SS) | core_clk 39.9 ps, others 9 to 12 ps (SS) |
-| core_clk insertion | at most 350 ps | 336.7 ps (SS) | 328 ps (SS) |
-| SLVT share | at most 28% of cells | 5.04% | 2.93% |
-| static IR drop | at most 3% per rail | 1.01% VDD, 1.05% VSS (estimate) | 2.62% VDD, 1.57% VSS (estimate) |
+| setup at SS | met in both modes | +49.2 ps func, +700.7 ps shift | +52.3 ps func, +777 ps shift |
+| hold at SS, TT, FF | met in both modes; aim of release 2.0: 5 ps | +10.0 ps at FF in both modes (an SRAM write-data pin), +18.5 ps at TT, +29.2 ps at SS; the aim is met | worst +1.5 ps (shift, FF), +6.3 ps in func |
+| hold buffers | at most 10% of cell area | 4.55% (SRAM pins 1.14, scan 2.37, cross-domain 0.70, other 0.34) | 2.64%, release 1.1's buffers |
+| skew per clock | at most 80 ps | core_clk 50.7 ps, others 8 to 22 ps (SS) | core_clk 39.9 ps, others 9 to 12 ps (SS) |
+| core_clk insertion | at most 350 ps | 336.9 ps (SS) | 328 ps (SS) |
+| SLVT share | at most 28% of cells | 4.73% | 2.93% |
+| static IR drop | at most 3% per rail | 1.02% VDD, 1.06% VSS (estimate) | 2.62% VDD, 1.57% VSS (estimate) |
 | scan chains | 24, within 10% | 24 of 926 to 927 flops, shift simulation passes; 68 spare flops in none | release 1.1's, passes |
 | mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 16 of 20 (grade's copy at 800 ps) | 26 of 30, 16 of 20 |
 | timing models against the layout | within 3 ps | within 0.4 ps (24 arcs, SS and FF) | within 0.4 ps |
-| spare groups | every core site within 30 um of a free spare of each kind, at most 3% of cell area | 68 groups of 18 cells, 0.84%, every kind free within 30 um (group reach 29.0 um); 3 XOR2 outputs without an access point, design wiring (listed) | 18 cells used in 4 groups; a free spare of each kind within 41.0 um (reported) |
+| spare groups | every core site within 30 um of a free spare of each kind, at most 3% of cell area | 68 groups of 18 cells, 0.84%, every kind free within 30 um (group reach 29.0 um); 1 XOR2 output without an access point, design wiring (listed) | 18 cells used in 4 groups; a free spare of each kind within 41.0 um (reported) |
 
 The bench figures come from its `test=workload` run, and the hold buffers,
 skew, insertion, SLVT share, scan chains and spare groups from the own
@@ -107,11 +110,17 @@ Release 2.0 designs out two thin spots of release 1.x:
   on scan_clk. On the grade's first layout this gave -1.3 ps in shift at
   FF (rxq_rxdv[0]). The grade's flow tightens each port budget by the gap
   between its reference pin and each corner's mean, and adds the data
-  ports' shift budgets to hold repair.
+  ports' shift budgets to hold repair. Its routing stage reads the
+  constraints once the global routes give the wires: read before any wire,
+  the reference register of scan_clk stood 11.5 ps after the mean on the
+  extracted wires, and sign-off read -1.9 ps on scan_in[1] (run 14). It
+  repairs hold to 9 ps, since sign-off read SRAM write-data pins up to
+  3.3 ps below the flow. Sign-off now reads at least +10.0 ps at every
+  corner in both modes.
 - The IR peak. The SRAM clock feed buffers of one trunk stood stacked on
   its driver. On the grade's layout that gave 3.24% on VSS and 2.61% on
   VDD at `sram_clock_1_feed` (241.2, 66.4 um), over the limit. Each feed
-  now stands halfway to its branch buffer: on the released layout (run 13) 1.01% on VDD and 1.05% on VSS, at `clkbuf_leaf_169__06906_` (165.9, 151.5 um).
+  now stands halfway to its branch buffer: on the released layout (run 14) 1.02% on VDD and 1.06% on VSS, at `clkbuf_leaf_169__06906_` (165.9, 151.5 um).
 
 The earlier releases' figures:
 
@@ -204,7 +213,7 @@ grade-signoff`): the grade's views and their check, the difference of its
 hand-off SDC from release 1.3's, the own checks with the four-state check
 at 800 ps, the spare check and the spare access check, the whole sign-off
 with `signoff/rxc_1g25.toml`, and the comparison of the flow's slack with
-sign-off's on the worst paths (`make grade-correlation`). On a clean clone of `566eac3`, `make signoff` took 9,806 s (2 h 43 min, run 13): releases 1.0 to 1.3 passed and release 2.0 failed the frozen check on its pins. After `1865bf1`, `make grade-signoff` on the same build folder took 2,505 s and release 2.0 failed hold in shift at FF by 1.9 ps (see `signoff/pending`), so `make grade-correlation` did not run there. A single uninterrupted `make signoff` of `1865bf1` was not run.
+sign-off's on the worst paths (`make grade-correlation`). On a clean clone of `566eac3`, `make signoff` took 9,806 s (2 h 43 min, run 13): releases 1.0 to 1.3 passed and release 2.0 failed the frozen check on its pins. On `67c7036`, releases 1.0 to 1.3 rebuilt to the same DEFs, and `make grade-signoff SIGNOFF_FLAGS=--record` on a build folder that held the layouts took 3,943 s and gave SIGNOFF PASS for release 2.0 (run 14). A single uninterrupted `make signoff` of all five configurations on one commit has not run yet; with about an hour a whole sign-off on this machine, it takes about five hours.
 `make eco`, `make spares` and `make pause` build releases 1.1, 1.2 and
 1.3 alone from the release before, and `make grade` builds release 2.0's
 layout, views and SDC difference alone.

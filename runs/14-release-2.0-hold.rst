@@ -170,6 +170,9 @@ pin, it reads 5.0 ps better, more than the 3.3 ps of layout D's
 the reconvergence credit of the SRAM feed branch; the margin covers it
 with 5 ps to spare.
 
+CI (``bash .ci/run`` with an empty HOME) passed on a clean clone of
+``2a50549`` in 1,156 s, with nothing else running.
+
 Not run, and open
 -----------------
 

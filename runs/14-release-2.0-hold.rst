@@ -65,7 +65,9 @@ The fix
 Release 1.0's routed DEF rebuilt after the change with ``338c38ab...``, and
 the ECO chain, which make ran again because the scripts changed, rebuilt
 releases 1.1 to 1.3 with run 11's DEFs (``1a13c478...9909``,
-``5ae9889c...dd5e``, ``b7551fa5...4381``).
+``5ae9889c...dd5e``, ``b7551fa5...4381``).  The abstract and both timing
+models that make wrote again from release 1.0's and release 1.3's layouts
+equal the committed ones byte for byte (``cmp``).
 
 Layout E
 --------

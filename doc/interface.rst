@@ -167,6 +167,9 @@ clock named in the table.
      - scan_clk
      - chain ends; ``scan_out`` is low until the chains are stitched in layout
 
+The receive clocks and ``ptp_clk`` may each be up to 100 ppm off their
+nominal frequencies, as Ethernet allows.
+
 Receive interfaces
 ------------------
 
@@ -178,14 +181,17 @@ lane 0 or on lane 4, followed by preamble bytes (0x55) and the start frame
 delimiter (0xD5), which is the last byte before the destination address.
 Any number of preamble bytes is accepted, and the SFD is found as the first
 0xD5 data byte after the start.  The frame ends at the terminate character
-(0xFD, control bit set) on any lane.  Idle (0x07) fills the gaps.
+(0xFD, control bit set) on any lane.  Idle (0x07) fills the gaps.  Between
+frames every character other than a start on lane 0 or 4 is ignored (for
+example the error character 0xFE, or a sequence ordered set).
 
 - A control character inside a frame, other than terminate or start, is
   stored as a byte and marks the frame as a code error (for example the
   error character 0xFE).
 - A start character inside a frame ends that frame there as a code error,
   and the new start is not taken.
-- A control character between the start and the SFD drops the run.
+- A control character between the start and the SFD drops the run, and a
+  start character there is not taken as a new start.
 - A second SFD in one word is not taken and not counted.  This can only
   happen when a frame of at most 2 bytes ends in lanes 0 to 3 and the next
   starts on lane 4 with at most 2 preamble bytes.
@@ -239,13 +245,18 @@ last byte of the FCS.  Its length grade is the size class in the table.
 
 A frame of 2049 bytes or more is a jabber.  Its ingress stores the first
 2048 bytes, ends it as oversize (grade 7) with no FCS check, and ignores the
-rest of it.  A frame with a wrong FCS is dropped.  The FCS is delivered with
+rest of it.  On the uplink a start character ends that rest, and the start
+is not taken.  A frame with a wrong FCS is dropped.  A frame of fewer than 4
+bytes has no whole FCS and counts as an FCS error, not as a runt.  The FCS is delivered with
 the frame.
 
 Every frame is timestamped at its SFD with the on-block time, a free-running
 32-bit count of 4 ns ticks.  The timestamp is the count as seen in the
 receive clock domain.  It lies 5 to 6 ticks behind the count at the time
-the SFD is at the input pins on the uplink, and 7 ticks on a 1G port.
+the SFD is at the input pins on the uplink, and 7 ticks on a 1G port, or one
+tick more or less where a ``ptp_clk`` edge falls in the synchronizer's window
+at the ``rxq_clk`` edge that samples the count, which happens now and then
+when the two clocks are a few ppm apart.
 Timestamps are marked invalid from the time that a ``ptp_rst_n`` assertion
 reaches a receive domain until 8 receive cycles after its release, and for
 8 receive cycles after a receive reset.
@@ -279,7 +290,7 @@ The key is 112 bits.  Bit 0 is the least significant.
      - outer tag; 0 when untagged
    * - 48:33
      - EtherType
-     - the first type field after at most two tags
+     - the first type field after at most two tags, each with TPID 0x8100 or 0x88A8 (bytes 12 and 13 for the outer tag, 16 and 17 for the inner)
    * - 32:25
      - IP protocol
      - IPv4 protocol or IPv6 next header; 0 for non-IP
@@ -374,7 +385,7 @@ first of these tests that applies:
      - action DROP
      - ``RULE_DROPS``
    * - 9
-     - ring of its queue full (32 frames)
+     - ring of its queue full (32 frames whose descriptors the egress has not yet read)
      - ``RING_FULL_DROPS``
    * - 10
      - cells of the queue plus the frame's exceed ``QUEUE_ALLOT[q]``
@@ -433,7 +444,8 @@ Registers
 The block answers every address in its 4 KiB window; ``ahb_haddr[11:0]``
 is decoded.  Only 32-bit accesses (``ahb_hsize`` = 2) are accepted; any
 other size gets an ERROR response.  Reads of unmapped addresses return 0,
-and writes to them are ignored, with an OKAY response.  Bursts are taken as
+and writes to them are ignored, with an OKAY response.  Bits outside a
+register's fields read 0 and ignore writes.  Bursts are taken as
 single transfers.  Core registers (below 0x800) are answered after 2 to 4
 wait states.  While the core is in reset, every access to them gets an
 ERROR response.  Registers from 0x800 live on the host clock and answer
@@ -511,7 +523,7 @@ without wait states.
      - ``MON_CTRL``
      - WO
      -
-     - [0] write 1 to clear the monitors
+     - [0] write 1 to clear ``KEY_BACKLOG_MAX``, ``DECISION_LATENCY_MAX``, ``KEY_WAIT_MAX``, ``WALK_COUNT`` and the least of ``FREE_CELLS``.  Reads 0
    * - 0x0E4
      - ``KEY_BACKLOG_MAX``
      - RO
@@ -586,8 +598,8 @@ A write of 1 to ``TIME_SNAP_CTRL`` sets BUSY and clears VALID and ERROR.
 The count is captured in the ``ptp_clk`` domain; then BUSY falls, VALID
 rises and ``TIME_SNAP_VALUE`` holds the count.  A request written while
 BUSY is set is ignored.  A request written while the timer is in reset, or
-while the two sides realign after a reset, gets an ERROR response and sets
-ERROR, and leaves BUSY low and VALID as it was.  A request still open when a timer reset is seen ends with BUSY low
+while the two sides realign after a reset, gets an ERROR response, sets
+ERROR and clears VALID, and leaves BUSY low.  A request still open when a timer reset is seen ends with BUSY low
 and ERROR set.
 
 Requests that meet
@@ -631,8 +643,8 @@ any time, while the other clocks run.
    * - ``core_rst_n``
      - buffer, rings, rules' valid bits, counters, monitors and configuration return to their reset values; ``m_axis_tvalid`` and ``pause_req`` are low; AHB accesses to core registers get ERROR.  The ingresses discard frames until the core has left reset and its free list is built (about 260 cycles), and start again at a frame boundary
    * - ``rx10_rst_n``, ``rxq_rst_n``
-     - that ingress stops; frames of its ports that are not complete are aborted (cells freed, ``ABORTS[p]`` counted); frames whose end and key already reached the core complete normally.  The ports take frames again at the first SFD after the core has settled every frame of the port
+     - that ingress stops at the third receive clock edge after the first edge that samples the pin low.  A frame of its ports whose end and key were written into the port's FIFO to the core before then completes normally, even where the core reads them after the reset.  The other frames of its ports are aborted, their cells are freed, and ``ABORTS[p]`` counts those of them with a word or the key already written.  A frame's end and key are written 3 cycles of ``rxq_clk`` after the edge that samples its last byte on a 1G port, and 6 or 7 cycles of ``rx10_clk`` after it on the uplink, or one more where frames with fewer than two preamble bytes arrive at the smallest gap.  The core reads the end 3 core cycles after the write, or 4 where the write meets a core clock edge.  The cell that a byte opens is counted in the free-cell count at most 9 core cycles after the byte's word is written, and that write comes at most 10 cycles of ``rxq_clk`` after the edge that samples the byte on a 1G port, and 7 cycles of ``rx10_clk``, or 8 as above, on the uplink.  The ports take frames again at the first SFD after the core has settled every frame of the port
    * - ``hresetn``
-     - the AHB slave and the snapshot request side reset; ``ahb_hreadyout`` is high and no transfer is taken; the core keeps running
+     - the AHB slave and the snapshot request side reset; ``ahb_hreadyout`` is high and no transfer is taken; the core keeps running.  A pulse across one or two ``hclk`` edges acts only after the pin has risen, from the third or the second edge after the rise respectively.  A transfer whose address phase is sampled at an edge between the rise and the moment that the reset acts is taken, and the reset may cut it.  A cut transfer ends with OKAY, and a cut write may or may not have been made.  Only a pulse across three edges or more holds the slave in reset at each of the first three edges after the rise
    * - ``ptp_rst_n``
      - the time count restarts from 0; timestamps are marked invalid around it; an open snapshot request ends with ERROR

@@ -81,7 +81,7 @@ release 1.3's from run 11 (see `runs/`).
 | target | limit | release 2.0 (1.25 GHz) | release 1.3 (1.125 GHz) |
 |---|---|---|---|
 | throughput, minimum frames on all five ports | 20.8 Mpps offered and classified | 20.823 / 20.823 (receive clocks 312 to 500 ppm slow) | 20.833 / 20.833 |
-| key backlog | at most 5 | 4 | 5 |
+| key backlog | at most 5 | 4 (receive clocks 312 to 500 ppm slow) | 5 |
 | decision latency | at most 76 cycles | 70 | 70 |
 | synthesized cells | at most 100,000 | 86,670 (release 1.3's copy at 888.9 ps: 87,143) | 87,143 (copy) |
 | setup at SS | met in both modes | +49.2 ps func, +700.7 ps shift | +52.3 ps func, +777 ps shift |

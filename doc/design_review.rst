@@ -43,8 +43,8 @@ R2-1 to R2-5.  Bench runs are named by their ``+test`` argument.
    * - DR-6
      - A time load or a ptp reset changed many Gray bits at once; a receive domain could sample a mix.
      - high
-     - The count is never loaded; timestamps around a ptp reset are marked invalid.
-     - ``test=reset_ptp``: every timestamp consistent with the count or marked invalid
+     - The count is never loaded; timestamps around a ptp reset are marked invalid.  The timer reset state, with the count at 0, lasts at least five ptp cycles, more than two periods of any receive clock, so every receive domain takes it however short the reset (release 2.0, F-2).
+     - ``test=reset_ptp``: every timestamp consistent with the count or marked invalid, with 40 pulses across a single ptp_clk edge under traffic
    * - DR-7
      - After a reset of one side, a toggle handshake saw the stale request as new and repeated it.
      - medium
@@ -241,10 +241,47 @@ before work on it began, and the request was fixed for each finding.
    * - G-4
      - An RTL change for the grade, with the design description, bench, coverage, mutants and CI's equivalence proof pointing at release 1.3's copy, fails the rtl check and CI at every landing and leaves the change unsimulated.
      - medium
-     - The grade's copy is release 1.3's copy plus the grade's own patches, and every check of the grade names it.  No RTL change was needed.
+     - The grade's copy is release 1.3's copy plus the grade's own patches, and every check of the grade names it.  No path needed an RTL change.  The RTL patch holds the mends F-1 to F-4.
      - CI's equivalence proof and bench of the grade's copy, and the rtl, bench, coverage and mutants checks of its sign-off
    * - G-5
      - "One destination period" for every crossing bound would make the bounds from core_clk into rx10_clk and rxq_clk 6,400 and 8,000 ps, with several pointer steps in flight.
      - low
      - Each bound follows the clock that sets it: 800 ps into core_clk and from core_clk or hclk into the receive clocks, 3,200 ps into hclk and ptp_clk, and 4,000 ps from ptp_clk into the receive clocks, as ``grade/sdc_figures.txt`` lists them.
      - the sdc and constrained checks of the grade's sign-off and the crossing bounds of its hand-off SDC
+
+Faults of release 1.x
+---------------------
+
+Four faults of release 1.0's RTL, which releases 1.0 to 1.3 carry, are
+mended in release 2.0 (``grade/20-rtl.patch``).  Each test fails on the
+RTL of release 1.3 and passes on release 2.0's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F-1
+     - Every key walks and short frames arrive on all five ports.  The key FIFOs, 4 records deep on port 0 and 2 on a 1G port, fill while the ports admit 8 and 4 frames, and a key is written into a full FIFO.  Frames are then neither completed nor counted, and the port takes no frame again until a core reset.
+     - high
+     - Each key FIFO is as deep as its port's records.
+     - ``test=errors``: a flood of runts with every hash bit set, frames started equal to ``RX_FRAMES`` plus ``OVERRUNS`` on every port, 30 good frames afterwards, 256 free cells when idle
+   * - F-2
+     - ``ptp_rst_n`` low across one ptp_clk edge gives one cycle of timer reset state, which a receive clock can miss, and the timestamps after the jump to 0 stay marked valid.
+     - high
+     - The timer reset state lasts at least five ptp cycles (20 ns), with the count at 0.
+     - ``test=reset_ptp``: 40 pulses across one ptp_clk edge under traffic, every valid timestamp checked against the count
+   * - F-3
+     - ``core_rst_n`` low across one to three core_clk edges gives a core reset state shorter than an hclk period, which the AHB slave can miss.  A core-register transfer that the reset meets ends with OKAY, and a write among them takes effect after the reset.
+     - medium
+     - The reset state as the slave samples it lasts at least four core cycles, and the core drops requests and answers ERROR through it.
+     - ``test=reset_short``: pulses across one to five edges at every hclk alignment, a CTRL write swept up to the first edge after the ERROR window
+   * - F-4
+     - ``FREE_CELLS`` reads a least one above the count now, since the least is registered a cycle after the count.
+     - low
+     - A read takes the count now where it is lower than the least.
+     - ``test=ahb``: reads with the monitors cleared before every other one, under traffic, at gaps that sweep the allocations

@@ -838,8 +838,9 @@ Release 2.0
 -----------
 
 Release 2.0 is the 1.25 GHz grade of release 1.3: the same function and
-register map (``ID`` reads 0x5258_4302), implemented afresh from synthesis
-with core_clk at 800 ps and hclk at 3,200 ps.  It is a new set of base
+register map (``ID`` reads 0x5258_4302) with four faults mended,
+implemented afresh from synthesis with core_clk at 800 ps and hclk at
+3,200 ps.  It is a new set of base
 masks, and a chip that runs its core PLL at 1.25 GHz takes its abstract
 and timing models in place of release 1.3's.
 
@@ -849,7 +850,7 @@ and timing models in place of release 1.3's.
    * - item
      - release 2.0 against release 1.3
    * - function, register map, resets
-     - the same; ``ID`` reads 0x5258_4302
+     - the same, with four faults mended: each key FIFO is as deep as its port's records; a ``ptp_rst_n`` pulse across fewer than five ``ptp_clk`` edges acts as one across five; a ``core_rst_n`` pulse across fewer than four ``core_clk`` edges acts on the AHB slave as one across four; ``FREE_CELLS`` never reads a least above the count now.  ``ID`` reads 0x5258_4302
    * - ports, pin shapes, pin order, outline
      - the same (the sign-off's frozen check against release 1.3's routed DEF)
    * - supplies

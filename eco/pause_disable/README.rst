@@ -216,3 +216,14 @@ hold buffer was needed.  The two spare buffers of g35 drive the two long
 nets of the fix: with the x1 register output and the x1 OAI22 driving them
 directly, the first layout of the make stages had slews of 463 ps and
 436 ps at SS against the limit of 320 ps.
+
+Known faults
+------------
+
+Release 1.3 carries four faults of release 1.0's sources, which release
+2.0 mends and the README lists: the key FIFOs overflow when the classifier
+falls behind, a ``ptp_rst_n`` pulse across one ``ptp_clk`` edge can leave
+the timestamps around the jump marked valid, a ``core_rst_n`` pulse across
+one to three ``core_clk`` edges can let core-register transfers that it
+meets end with OKAY, and ``FREE_CELLS`` can read a least above the count
+now.

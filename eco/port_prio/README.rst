@@ -118,3 +118,14 @@ clock tree against release 1.0's routed DEF.  The swept gates are excepted
 by the units that they lie in, and the cell goals above bound their number
 and hold that nothing else moved.  The twenty new flops are excepted from
 the clock tree.
+
+Known faults
+------------
+
+Release 1.1 carries four faults of release 1.0's sources, which release
+2.0 mends and the README lists: the key FIFOs overflow when the classifier
+falls behind, a ``ptp_rst_n`` pulse across one ``ptp_clk`` edge can leave
+the timestamps around the jump marked valid, a ``core_rst_n`` pulse across
+one to three ``core_clk`` edges can let core-register transfers that it
+meets end with OKAY, and ``FREE_CELLS`` can read a least above the count
+now.

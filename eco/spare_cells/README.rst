@@ -183,3 +183,14 @@ The [frozen] table keeps ports, netlist, pins, pin order, outline,
 placement and clock tree against release 1.1's routed DEF.  Only the spare
 cells, their ties and their tie nets are excepted (``spare_*``).  The
 clock-tree comparison counts each spare flop, since its clock pin is new.
+
+Known faults
+------------
+
+Release 1.2 carries four faults of release 1.0's sources, which release
+2.0 mends and the README lists: the key FIFOs overflow when the classifier
+falls behind, a ``ptp_rst_n`` pulse across one ``ptp_clk`` edge can leave
+the timestamps around the jump marked valid, a ``core_rst_n`` pulse across
+one to three ``core_clk`` edges can let core-register transfers that it
+meets end with OKAY, and ``FREE_CELLS`` can read a least above the count
+now.

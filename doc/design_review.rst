@@ -269,7 +269,7 @@ RTL of release 1.3 and passes on release 2.0's.
      - Every key walks and short frames arrive on all five ports.  The key FIFOs, 4 records deep on port 0 and 2 on a 1G port, fill while the ports admit 8 and 4 frames, and a key is written into a full FIFO.  Frames are then neither completed nor counted, and the port takes no frame again until a core reset.
      - high
      - Each key FIFO is as deep as its port's records.
-     - ``test=errors``: a flood of runts with every hash bit set, frames started equal to ``RX_FRAMES`` plus ``OVERRUNS`` on every port, 30 good frames afterwards, 256 free cells when idle
+     - ``test=errors``: a flood of runts with every hash bit set, frames started equal to ``RX_FRAMES`` plus ``OVERRUNS`` on every port, 30 good frames afterwards, 256 free cells when idle; then bursts of four runts on each 1G port with the classifier behind, none of them an overrun
    * - F-2
      - ``ptp_rst_n`` low across one ptp_clk edge gives one cycle of timer reset state, which a receive clock can miss, and the timestamps after the jump to 0 stay marked valid.
      - high

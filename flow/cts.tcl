@@ -35,7 +35,7 @@ foreach inst [$block getInsts] {
     }
 }
 set_wire_rc -clock -layer $clock_estimate_layer
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_skew
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_skew {*}$clock_tree_options
 report_cts -out_file $reports/cts_tree.rpt
 set ::clock_tree_built 1
 estimate_parasitics -placement
@@ -100,6 +100,7 @@ puts $leaf_report [format "%-56s %4s %6s %5s %9s %9s  %s" sram own shared level 
 set master [[ord::get_db] findMaster $sram_clock_buffer]
 set step [ord::microns_to_dbu 2.0]
 set index 0
+set fed_trunks {}
 foreach sram $srams {
     set name [$sram getName]
     set votes {}
@@ -163,9 +164,22 @@ foreach sram $srams {
     $feed setLocation {*}[feed_location $trunk $drive]
     puts $leaf_report [format "%-56s %4d %6d %5d %9.1f %9.1f  %s" \
         $name [dict size $votes] $shared $level $leaf_arrival $arrival [$leaf getName]]
+    lappend fed_trunks $trunk
     incr index
 }
 close $leaf_report
+
+# A feed and its wire load a tree net whose driver was sized without them,
+# and every register behind that net arrives later. Such drivers are resized.
+if {$sram_trunk_buffer ne ""} {
+    set trunk_master [[ord::get_db] findMaster $sram_trunk_buffer]
+    foreach trunk [lsort -unique $fed_trunks] {
+        set driver [[driver_of $trunk] getInst]
+        if {[is_tree_buffer $driver]} {
+            $driver swapMaster $trunk_master
+        }
+    }
+}
 
 # HCLK INSERTION
 # hclk and core_clk are timed both ways in one core cycle, so hclk's mean
@@ -184,7 +198,7 @@ while 1 {
     set hclk_input [[[lindex $loads 0] findITerm Y] getNet]
 }
 set delays 0
-while {[mean_clock_arrival hclk TT] < $core_arrival - $hclk_match} {
+while {[mean_clock_arrival hclk TT] < $core_arrival + $hclk_offset - $hclk_match} {
     insert_buffer -net [$hclk_input getName] -buffer_cell $hclk_delay_buffer \
         -buffer_name hclk_delay_$delays -net_name hclk_delay_${delays}_net
     estimate_parasitics -placement
@@ -199,6 +213,22 @@ puts $balance "hclk delay buffers $delays"
 
 close $balance
 detailed_placement
+
+# TRUNK WIRES
+# A net that drives only tree buffers runs far between them, and its wire
+# resistance sets much of the insertion, so such nets may get a rule of
+# wider and further spaced wires.
+if {$clock_trunk_rule ne ""} {
+    create_ndr -name clock_trunk {*}$clock_trunk_rule
+    foreach inst [$block getInsts] {
+        if {![is_tree_buffer $inst] || ![string match {clkbuf_*} [$inst getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+        if {[llength $loads] && [llength [lmap load $loads {expr {[is_tree_buffer $load] ? [continue] : $load}}]] == 0} {
+            assign_ndr -ndr clock_trunk -net [$net getName]
+        }
+    }
+}
 
 # TIMING AFTER THE TREE
 # The port budgets count from the registers' mean clock arrival, which the

@@ -78,14 +78,23 @@ set clock_trunk_layers M6-M7
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_skew 60.0
+set clock_tree_options {}
 set sram_clock_pin clk
 set sram_clock_buffer BUFx12_ASAP7_75t_SL
 set sram_lead 10.0
 # Share of the way from the trunk driver to the branch buffer at which each
 # SRAM's feed buffer stands. At 0 the feeds of one trunk stack on its driver.
 set sram_feed_share 0.0
+# Cell that the driver of each tree net carrying SRAM feeds is resized to;
+# empty keeps the size that the tree builder chose for the net without them.
+set sram_trunk_buffer {}
+# Options of create_ndr for the tree nets that drive only other tree
+# buffers; empty leaves them on the tree builder's rules.
+set clock_trunk_rule {}
 set hclk_delay_buffer BUFx2_ASAP7_75t_SL
 set hclk_match 5.0
+# Time by which hclk's mean is set after core_clk's at TT.
+set hclk_offset 0.0
 
 # CORNERS
 # Setup is repaired at SS, hold at SS, TT and FF. The SRAM views are typical

@@ -4,6 +4,38 @@
 # block's worst supply drop.
 set sram_feed_share 0.5
 
+# Key FIFOs as deep as the records spread the port FIFOs' core_clk
+# registers over the left third of the core, and with BUFx8 among its cells
+# the tree builder gave core_clk a tenth level (latency 291 to 304 ps in
+# its own estimate, 271 to 285 before). The latest register then stood at
+# 369 ps at SS, over the 350 ps limit. Without BUFx8 the tree has nine
+# levels again.
+set clock_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+
+# A tree net that gains SRAM feeds keeps the driver sized for its own loads
+# unless resized. On that layout a BUFx8 drove three feeds, one 72 um away,
+# and the registers behind it arrived 42 ps after its input.
+set sram_trunk_buffer BUFx16f_ASAP7_75t_SL
+
+# The trunk nets from the root to the fourth level ran 10 to 26 ps of wire
+# delay each at SS, with slews up to 87 ps at the next buffer.
+set clock_trunk_rule {-width *2 -spacing *2}
+
+# The latest registers were those of the rule-word clock gates in the
+# register block, each gate driving 32 flops spread over 76 um through two
+# buffer levels: 348 to 360 ps at SS on layouts that differed only in
+# hclk's delay buffers. The tree builder may copy the gates next to their
+# flops, and then the latest register reads 346 ps.
+set clock_tree_options {-clone_clock_gates}
+
+# The core_clk registers that exchange data with hclk lie in the register
+# block, at the late end of the tree, and the tree estimate with the trunk
+# rule reads the core_clk arrivals about 15 ps earlier than the routed
+# wires give. Matched to core_clk's mean, hclk's boundary registers stood
+# 16 to 39 ps before those of core_clk at TT (235.5 to 238.6 against
+# 254.6 to 274.4 ps), over the 30 ps limit. hclk is set 20 ps later.
+set hclk_offset 20.0
+
 # HOLD REPAIR
 # Port budgets are tightened by the gap between the flow's reference pin and
 # each corner's mean arrival, so that hold repair keeps its margin at every

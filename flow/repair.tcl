@@ -23,6 +23,36 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
+
+# Setup repair takes out buffers, a port buffer among them now and then, and
+# a port must not meet logic directly. Such a port gets a buffer again.
+if {$port_buffer_cell ne ""} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_name $source]
+        }
+    }
+    set index 0
+    foreach port [get_ports -filter "direction == input"] {
+        if {[get_name $port] in $clock_ports} continue
+        set loads [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+        if {![llength $loads]} continue
+        set buffered 0
+        foreach load $loads {
+            if {[string match BUF* [get_property [get_cells -of_objects $load] ref_name]]} {
+                set buffered 1
+            }
+        }
+        if {!$buffered} {
+            insert_buffer -net [get_name [get_nets -of_objects $port]] -buffer_cell $port_buffer_cell \
+                -buffer_name port_buffer_$index -net_name port_buffer_${index}_net
+            set_dont_touch [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]]
+            incr index
+        }
+    }
+    puts "port buffers put back: $index"
+}
 detailed_placement
 improve_placement
 check_placement -verbose

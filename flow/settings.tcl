@@ -63,6 +63,9 @@ set max_routing_layer M7
 # weakest drives have poor pin access in this kit.
 set place_density 0.60
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* SDF*_ASAP7_75t_R}
+# Cell for an input port that setup repair left without its buffer; empty
+# leaves such a port as repair left it.
+set port_buffer_cell {}
 
 # SCAN
 set scan_chains 24

@@ -29,12 +29,15 @@ set clock_trunk_rule {-width *2 -spacing *2}
 set clock_tree_options {-clone_clock_gates}
 
 # The core_clk registers that exchange data with hclk lie in the register
-# block, at the late end of the tree, and the tree estimate with the trunk
-# rule reads the core_clk arrivals about 15 ps earlier than the routed
-# wires give. Matched to core_clk's mean, hclk's boundary registers stood
-# 16 to 39 ps before those of core_clk at TT (235.5 to 238.6 against
-# 254.6 to 274.4 ps), over the 30 ps limit. hclk is set 20 ps later.
-set hclk_offset 20.0
+# block, and the tree estimate with the trunk rule reads core_clk about
+# 10 ps earlier than the routed wires give, hclk's short tree much less.
+# Matched to core_clk's mean, hclk's boundary registers stood up to 38.9 ps
+# before those of core_clk at TT, over the 30 ps limit. Set 20 ps later,
+# they stood up to 34.6 ps after them at SS on the next layout, since the
+# delay buffers slow more from TT to SS than the tree does. A delay buffer
+# adds about 11 ps at TT, so hclk is set 8 ps after core_clk's mean, one
+# buffer fewer than at 20 ps.
+set hclk_offset 8.0
 
 # HOLD REPAIR
 # Port budgets are tightened by the gap between the flow's reference pin and
@@ -76,3 +79,8 @@ set hold_margin 9.0
 # latch into an SI pin, and m_axis_tready), and up to 16 ps worse on the
 # others, so repair aims 12 ps past zero.
 set setup_margin 12.0
+
+# PORT BUFFERS
+# On layout F setup repair took out the buffer of ahb_hwdata[9], and the
+# port met an AO32 directly, which sign-off fails.
+set port_buffer_cell BUFx2_ASAP7_75t_R

@@ -866,7 +866,7 @@ and timing models in place of release 1.3's.
    * - bounds
      - 800 ps on ``pause_req`` and ``scan_out``, from ``core_rst_n`` and from core_clk or hclk into the receive clocks; 3,200 ps from ``hresetn``, into hclk and into ptp_clk; 4,000 ps from ptp_clk into the receive clocks and from their reset inputs
    * - scan
-     - 24 chains of 926 to 927 flops on the same scan pins, in a new order, since every cell is new; 68 spare flops in none
+     - 24 chains of 1,002 to 1,003 flops on the same scan pins, in a new order, since every cell is new; 68 spare flops in none
    * - spare cells
      - 68 groups of 18 cells designed in, every core site within 30 um of a free spare of each kind, with new places and names of release 1.2's pattern
    * - timing models, abstract, SDC
@@ -874,13 +874,13 @@ and timing models in place of release 1.3's.
    * - SRAM power
      - the specification's figures scaled by the clock ratio and rounded up: 3.89 mW for each 64x256, 3.34 mW for each 256x128, 1.34 mW for the 256x32
    * - power and IR drop
-     - 130.4 mW at TT on the workload (run 14, an estimate, since the SRAM figures are the specification's scaled ones); static IR drop 1.02% on VDD and 1.06% on VSS
+     - 131.6 mW at TT on the workload (run 15, an estimate, since the SRAM figures are the specification's scaled ones); static IR drop 1.03% on VDD and 0.97% on VSS
 
 The mean clock arrivals of release 2.0 at its registers, as sign-off
-found them for the port budgets (run 14; scan_clk in shift mode, the
+found them for the port budgets (run 14, layout E; scan_clk in shift mode, the
 others in function), are:
 
-.. list-table:: Mean clock arrival at the registers (ps), release 2.0, sign-off of run 14
+.. list-table:: Mean clock arrival at the registers (ps), release 2.0, layout E, sign-off of run 14
    :header-rows: 1
 
    * - clock
@@ -908,7 +908,7 @@ others in function), are:
      - 254.1
      - 216.5
 
-core_clk reaches its last register 226.5 to 336.9 ps after the pin (FF to
+core_clk reaches its last register 223.3 to 333.8 ps after the pin (FF to
 SS, own clock check).  A chip that balances its registers on the
 AXI4-Stream and AHB-Lite paths to release 1.3's arrivals must balance them again.
 

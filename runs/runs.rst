@@ -175,3 +175,14 @@ cross-domain and functional repairs.
      - 16,188
      - 4.55% (1.14, 2.37, 0.70, 0.34)
      - `release 2.0, hold at the port budgets <14-release-2.0-hold.rst>`_
+   * - 15
+     - ``3af37b5``
+     - four faults of release 1.x mended in the grade; clock tree for deeper key FIFOs; grade layout H, SIGNOFF PASS
+     - +50.0 (H)
+     - 0
+     - +11.1 (H, FF)
+     - none
+     - 0
+     - 17,380
+     - 3.89% (0.92, 2.21, 0.41, 0.35)
+     - `release 2.0 with four faults mended <15-release-2.0-mends.rst>`_

@@ -9,7 +9,7 @@ behind AHB-Lite. The block is built flat in ASAP7 with 14 SRAMs, five
 functional clocks and the modes `func` and `shift`, in two speed grades:
 releases 1.0 to 1.3 at 1.125 GHz and release 2.0 at 1.25 GHz. Release
 1.0's synthesized netlist has 87,582 cells (run 06), release 1.1's 88,043
-and release 2.0's 86,670.
+and release 2.0's 92,640.
 
 ![Routed layout of release 2.0, cells coloured by unit and the spare cells in red](grade/layout.png)
 
@@ -26,17 +26,22 @@ release 1.0's `doc/layout.png`.
 1.3's function, ports, outline and pin placement, implemented afresh from
 synthesis with core_clk at 800 ps and hclk at 3,200 ps, so that a chip
 whose core PLL runs at 1.25 GHz can take its abstract in place of release
-1.3's. It is a new set of base masks. Its sources are a copy of release
-1.0's with the patches of releases 1.1 and 1.3 and the grade's own bench
-patch (`grade/10-bench.patch`, no RTL change). Its constraints are written
+1.3's. It is a new set of base masks. It mends four faults of function
+that releases 1.0 to 1.3 carry (listed below). Its sources are a copy of
+release 1.0's with the patches of releases 1.1 and 1.3 and the grade's
+own: its bench changes, the RTL mends, their specification and their tests
+(`grade/10-bench.patch` to `grade/40-tb.patch`). Its constraints are written
 by make from the release's SDC files, replacing each figure that a period
 sets (`grade/sdc_figures.txt`), and its stages are the project's flow run
 again with its own settings (`grade/settings.tcl`). Its 68 spare groups are
 designed in, placed before the clock tree (see `grade/README.rst`).
-Its layout is that of commit `67c7036`, which keeps release 1.3's pins
-(`grade/pins.tcl`) and reads the port budgets on routed wires; its routed
-DEF has sha256 `c4b1f012a587...0464af53e6`, and its whole sign-off gives
-SIGNOFF PASS (run 14).
+Its layout is that of commit `3af37b5`, which keeps release 1.3's pins
+(`grade/pins.tcl`); its routed DEF has sha256 `429bd8512bbd...4e1cbc47a`,
+and its whole sign-off gives SIGNOFF PASS (run 15). Two free spare
+outputs there have no access point with every other net held, with tie
+wiring among the stops (listed in `signoff/pending`). The layout of commit
+`67c7036` (run 14, DEF `c4b1f012a587...0464af53e6`) carries the four
+faults.
 
 **Release 1.3: signed off.** Release 1.3 holds `pause_req[p]` low while
 `CTRL.PORT_EN[p]` is 0 and reads revision 2 in `ID` (0x5258_4302). It is a
@@ -85,7 +90,7 @@ of 307.80 x 205.20 um (63,161 um2) in a die of 312.12 x 209.52 um
 ## Targets
 
 SS is 0.63 V and 100 C, with 5% OCV and 3% setup uncertainty, at each
-grade's own clocks. Release 2.0's figures come from run 14 and
+grade's own clocks. Release 2.0's figures come from run 15 and
 release 1.3's from run 11 (see `runs/`).
 
 | target | limit | release 2.0 (1.25 GHz) | release 1.3 (1.125 GHz) |
@@ -93,18 +98,18 @@ release 1.3's from run 11 (see `runs/`).
 | throughput, minimum frames on all five ports | 20.8 Mpps offered and classified | 20.823 / 20.823 (receive clocks 312 to 500 ppm slow) | 20.833 / 20.833 |
 | key backlog | at most 5 | 4 (receive clocks 312 to 500 ppm slow) | 5 |
 | decision latency | at most 76 cycles | 70 | 70 |
-| synthesized cells | at most 100,000 | 86,670 (release 1.3's copy at 888.9 ps: 87,143) | 87,143 (copy) |
-| setup at SS | met in both modes | +49.2 ps func, +700.7 ps shift | +52.3 ps func, +777 ps shift |
-| hold at SS, TT, FF | met in both modes; aim of release 2.0: 5 ps | +10.0 ps at FF in both modes (an SRAM write-data pin), +18.5 ps at TT, +29.2 ps at SS; the aim is met | worst +1.5 ps (shift, FF), +6.3 ps in func |
-| hold buffers | at most 10% of cell area | 4.55% (SRAM pins 1.14, scan 2.37, cross-domain 0.70, other 0.34) | 2.64%, release 1.1's buffers |
-| skew per clock | at most 80 ps | core_clk 50.7 ps, others 8 to 22 ps (SS) | core_clk 39.9 ps, others 9 to 12 ps (SS) |
-| core_clk insertion | at most 350 ps | 336.9 ps (SS) | 328 ps (SS) |
-| SLVT share | at most 28% of cells | 4.73% | 2.93% |
-| static IR drop | at most 3% per rail | 1.02% VDD, 1.06% VSS (estimate) | 2.62% VDD, 1.57% VSS (estimate) |
-| scan chains | 24, within 10% | 24 of 926 to 927 flops, shift simulation passes; 68 spare flops in none | release 1.1's, passes |
+| synthesized cells | at most 100,000 | 92,640 (release 1.3's copy at 888.9 ps: 87,143; the key FIFOs add 5,670) | 87,143 (copy) |
+| setup at SS | met in both modes | +50.0 ps func, +704.3 ps shift | +52.3 ps func, +777 ps shift |
+| hold at SS, TT, FF | met in both modes; aim of release 2.0: 5 ps | +11.1 ps at FF in both modes, +17.7 ps at TT, +28.3 ps at SS; the aim is met | worst +1.5 ps (shift, FF), +6.3 ps in func |
+| hold buffers | at most 10% of cell area | 3.89% (SRAM pins 0.92, scan 2.21, cross-domain 0.41, other 0.35) | 2.64%, release 1.1's buffers |
+| skew per clock | at most 80 ps | core_clk 46.9 ps, others 10 to 17 ps (SS) | core_clk 39.9 ps, others 9 to 12 ps (SS) |
+| core_clk insertion | at most 350 ps | 333.8 ps (SS) | 328 ps (SS) |
+| SLVT share | at most 28% of cells | 3.22% | 2.93% |
+| static IR drop | at most 3% per rail | 1.03% VDD, 0.97% VSS (estimate) | 2.62% VDD, 1.57% VSS (estimate) |
+| scan chains | 24, within 10% | 24 of 1,002 to 1,003 flops, shift simulation passes; 68 spare flops in none | release 1.1's, passes |
 | mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 16 of 20 (grade's copy at 800 ps) | 26 of 30, 16 of 20 |
 | timing models against the layout | within 3 ps | within 0.4 ps (24 arcs, SS and FF) | within 0.4 ps |
-| spare groups | every core site within 30 um of a free spare of each kind, at most 3% of cell area | 68 groups of 18 cells, 0.84%, every kind free within 30 um (group reach 29.0 um); 1 XOR2 output without an access point, design wiring (listed) | 18 cells used in 4 groups; a free spare of each kind within 41.0 um (reported) |
+| spare groups | every core site within 30 um of a free spare of each kind, at most 3% of cell area | 68 groups of 18 cells, 0.78%, every kind free within 30 um (group reach 28.0 um); 6 outputs without an access point, 2 of them with tie wiring among the stops (a miss, listed) | 18 cells used in 4 groups; a free spare of each kind within 41.0 um (reported) |
 
 The bench figures come from its `test=workload` run, and the hold buffers,
 skew, insertion, SLVT share, scan chains and spare groups from the own
@@ -125,12 +130,12 @@ Release 2.0 designs out two thin spots of release 1.x:
   the reference register of scan_clk stood 11.5 ps after the mean on the
   extracted wires, and sign-off read -1.9 ps on scan_in[1] (run 14). It
   repairs hold to 9 ps, since sign-off read SRAM write-data pins up to
-  3.3 ps below the flow. Sign-off now reads at least +10.0 ps at every
+  3.3 ps below the flow. Sign-off reads at least +11.1 ps at every
   corner in both modes.
 - The IR peak. The SRAM clock feed buffers of one trunk stood stacked on
   its driver. On the grade's layout that gave 3.24% on VSS and 2.61% on
   VDD at `sram_clock_1_feed` (241.2, 66.4 um), over the limit. Each feed
-  now stands halfway to its branch buffer: on the released layout (run 14) 1.02% on VDD and 1.06% on VSS, at `clkbuf_leaf_169__06906_` (165.9, 151.5 um).
+  now stands halfway to its branch buffer: on the released layout (run 15) 1.03% on VDD and 0.97% on VSS, at `clkbuf_leaf_13__08709_` (241.7, 60.2 um).
 
 The earlier releases' figures:
 
@@ -206,7 +211,7 @@ release 2.0 at 800 ps (`make grade-bench`). The bad cases include the
 spare check's (`tests/cases/spare_reach` and `spare_used`), the spare
 access check's (`tests/cases/spare_access`, cut from release 1.2's layout
 by its `make_def.tcl`) and the SDC derivation's (`tests/cases/derive_sdc`).
-With release 2.0 in place of release 1.0, CI passed in 565 s on a clean clone of `cbe72dd` and in 685 s on `1865bf1` (run 13, each beside a sign-off), and in 1,156 s on `2a50549` (run 14, alone on another machine of the same kind).
+With release 2.0 in place of release 1.0, CI passed in 565 s on a clean clone of `cbe72dd` and in 685 s on `1865bf1` (run 13, each beside a sign-off), and in 1,156 s on `2a50549` (run 14, alone on another machine of the same kind), and in 1,867 s on `3af37b5` (run 15, beside a sign-off).
 
 `make signoff` builds the five layouts from a clean checkout, two at a
 time (release 2.0's flow beside release 1.0's and the ECO chain, each run

@@ -14,6 +14,69 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_t
 set_dont_use $repair_dont_use
 source_hooks route
 
+# SPARE OUTPUT KEEP-OUTS
+# A free spare's output has no net, so the router keeps nothing clear above
+# it, and in crowded rows every M2 track over the pin can fill. One track
+# over each free output is kept clear while the design routes and is freed
+# after, so that a fix can drop a via onto the pin. The track is the one
+# nearest the middle of the pin's tallest M1 shape that a via fits on.
+set keepouts {}
+if {$spare_output_keepout > 0} {
+    set block [ord::get_db_block]
+    set m2 [[ord::get_db_tech] findLayer M2]
+    set track_ys [[$block findTrackGrid $m2] getGridY]
+    set half_length [ord::microns_to_dbu $spare_output_keepout]
+    set half_width [expr {[$m2 getWidth] / 2}]
+    # A via's M1 part stands this far above and below the track.
+    set via_reach [expr {[$m2 getWidth] / 2 + 2}]
+    foreach inst [$block getInsts] {
+        if {![regexp {^spare_g\d+_([a-z0-9]+)_\d+$} [$inst getName]] || [string match spare_g*_tie* [$inst getName]]} continue
+        set master [$inst getMaster]
+        lassign [$inst getLocation] origin_x origin_y
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] ne "NULL"} continue
+            set tallest {}
+            foreach mpin [[$iterm getMTerm] getMPins] {
+                foreach box [$mpin getGeometry] {
+                    if {[[$box getTechLayer] getName] ne "M1"} continue
+                    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+                    switch [$inst getOrient] {
+                        R0 {}
+                        MX { lassign [list [expr {[$master getHeight] - $y2}] [expr {[$master getHeight] - $y1}]] y1 y2 }
+                        MY { lassign [list [expr {[$master getWidth] - $x2}] [expr {[$master getWidth] - $x1}]] x1 x2 }
+                        R180 {
+                            lassign [list [expr {[$master getWidth] - $x2}] [expr {[$master getWidth] - $x1}]] x1 x2
+                            lassign [list [expr {[$master getHeight] - $y2}] [expr {[$master getHeight] - $y1}]] y1 y2
+                        }
+                        default { error "[$inst getName] has orientation [$inst getOrient]" }
+                    }
+                    if {![llength $tallest] || $y2 - $y1 > [lindex $tallest 3] - [lindex $tallest 1]} {
+                        set tallest [list [expr {$origin_x + $x1}] [expr {$origin_y + $y1}] \
+                            [expr {$origin_x + $x2}] [expr {$origin_y + $y2}]]
+                    }
+                }
+            }
+            if {![llength $tallest]} {
+                error "[$inst getName]/[[$iterm getMTerm] getName] has no M1 shape"
+            }
+            lassign $tallest x1 y1 x2 y2
+            set middle [expr {($y1 + $y2) / 2}]
+            set track ""
+            foreach y $track_ys {
+                if {$y - $via_reach < $y1 || $y + $via_reach > $y2} continue
+                if {$track eq "" || abs($y - $middle) < abs($track - $middle)} { set track $y }
+            }
+            if {$track eq ""} {
+                error "[$inst getName]/[[$iterm getMTerm] getName] has no M2 track across its pin"
+            }
+            set x [expr {($x1 + $x2) / 2}]
+            lappend keepouts [odb::dbObstruction_create $block $m2 [expr {$x - $half_length}] \
+                [expr {$track - $half_width}] [expr {$x + $half_length}] [expr {$track + $half_width}]]
+        }
+    }
+    puts "route: [llength $keepouts] spare output keep-outs on M2"
+}
+
 # GLOBAL ROUTE
 # The run stops here on overflow: its cause lies in the floorplan or the
 # placement, and no later step mends it.
@@ -57,6 +120,11 @@ detailed_route -output_drc $reports/route_drc.rpt \
 # can repair on extracted wires and route the changes, its hook does so.
 source_hooks route_extracted
 check_antennas -report_file $reports/route_antenna.rpt
+
+# The spare output keep-outs are lifted.
+foreach keepout $keepouts {
+    odb::dbObstruction_destroy $keepout
+}
 
 # FILL
 # Every gap in the rows gets a filler cell. Taps stay where the floorplan put

@@ -120,6 +120,10 @@ proc setup_margin_option {} {
 # takes no filler of another.
 set route_adjustment 0.25
 set route_hold_margin 10.0
+# Half length of the M2 keep-out that the routing stage lays over one track
+# of each free spare output, and lifts once the design is routed, so that a
+# later fix finds a via from the pin clear of every other net; 0 lays none.
+set spare_output_keepout 0.0
 set filler_masters {
     FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
     FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R

@@ -84,3 +84,10 @@ set setup_margin 12.0
 # On layout F setup repair took out the buffer of ahb_hwdata[9], and the
 # port met an AO32 directly, which sign-off fails.
 set port_buffer_cell BUFx2_ASAP7_75t_R
+
+# SPARE OUTPUTS
+# On layout H six free spare outputs in the crowded middle of the core had
+# every M2 track over the pin taken, two of them by tie wiring. A keep-out
+# of 0.1 um on one track over each output holds room for the via up and for
+# another net's line end at the kit's end-to-end spacing.
+set spare_output_keepout 0.05

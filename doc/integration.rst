@@ -868,19 +868,19 @@ and timing models in place of release 1.3's.
    * - scan
      - 24 chains of 1,002 to 1,003 flops on the same scan pins, in a new order, since every cell is new; 68 spare flops in none
    * - spare cells
-     - 68 groups of 18 cells designed in, every core site within 30 um of a free spare of each kind, with new places and names of release 1.2's pattern
+     - 68 groups of 18 cells designed in, every core site within 30 um of a free spare of each kind, with new places and names of release 1.2's pattern; every pin of a free spare has an access point with every other net held, and one M2 track over each free output was kept clear while the design routed
    * - timing models, abstract, SDC
      - written from the release 2.0 layout, in ``grade/views`` and ``build/grade/views``
    * - SRAM power
      - the specification's figures scaled by the clock ratio and rounded up: 3.89 mW for each 64x256, 3.34 mW for each 256x128, 1.34 mW for the 256x32
    * - power and IR drop
-     - 131.6 mW at TT on the workload (run 15, an estimate, since the SRAM figures are the specification's scaled ones); static IR drop 1.03% on VDD and 0.97% on VSS
+     - 131.7 mW at TT on the workload (run 16, an estimate, since the SRAM figures are the specification's scaled ones); static IR drop 1.03% on VDD and 0.97% on VSS
 
 The mean clock arrivals of release 2.0 at its registers, as sign-off
-found them for the port budgets (run 14, layout E; scan_clk in shift mode, the
+found them for the port budgets (run 16, layout I; scan_clk in shift mode, the
 others in function), are:
 
-.. list-table:: Mean clock arrival at the registers (ps), release 2.0, layout E, sign-off of run 14
+.. list-table:: Mean clock arrival at the registers (ps), release 2.0, layout I, sign-off of run 16
    :header-rows: 1
 
    * - clock
@@ -888,28 +888,28 @@ others in function), are:
      - TT
      - FF
    * - ``core_clk``
-     - 293.6
-     - 229.1
-     - 195.4
+     - 294.3
+     - 229.7
+     - 196.0
    * - ``hclk``
-     - 301.7
-     - 225.2
-     - 183.8
+     - 303.0
+     - 227.5
+     - 186.3
    * - ``rx10_clk``
-     - 183.8
-     - 138.5
-     - 115.0
+     - 187.0
+     - 140.5
+     - 116.2
    * - ``rxq_clk``
-     - 212.4
-     - 162.0
-     - 135.6
+     - 225.9
+     - 172.9
+     - 145.2
    * - ``scan_clk``
-     - 326.5
-     - 254.1
-     - 216.5
+     - 327.9
+     - 251.5
+     - 211.6
 
-core_clk reaches its last register 223.3 to 333.8 ps after the pin (FF to
-SS, own clock check).  A chip that balances its registers on the
+core_clk reaches its last register 222.0 to 333.8 ps after the pin (FF to
+SS, own clock check of layout I).  A chip that balances its registers on the
 AXI4-Stream and AHB-Lite paths to release 1.3's arrivals must balance them again.
 
 The hand-off SDC of each mode differs from release 1.3's in the periods,

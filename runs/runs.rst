@@ -186,3 +186,14 @@ cross-domain and functional repairs.
      - 17,380
      - 3.89% (0.92, 2.21, 0.41, 0.35)
      - `release 2.0 with four faults mended <15-release-2.0-mends.rst>`_
+   * - 16
+     - ``d99360d``
+     - M2 keep-outs over the free spare outputs while routing; grade layout I, SIGNOFF PASS, every free spare pin with an access point
+     - +59.2 (I)
+     - 0
+     - +10.1 (I, FF)
+     - none
+     - 0
+     - 17,390
+     - 3.92% (0.92, 2.21, 0.44, 0.35)
+     - `release 2.0, spare access <16-release-2.0-spare-access.rst>`_

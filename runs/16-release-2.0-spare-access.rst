@@ -117,10 +117,12 @@ The mean clock arrivals of the integration notes' release 2.0 table come
 from this sign-off's timing reports.  The committed LEF and the SS and FF
 timing models are those of layout I (the LEF is unchanged from layout H).
 
+CI (``bash .ci/run``, empty HOME) passed on a clean clone of ``29a8a6a``
+in 1,298 s, alone on the machine.
+
 Not run, and open
 -----------------
 
-- CI on the commit of this record: see the README.
 - The single uninterrupted ``make signoff`` of all five configurations.
   At this run's pace, about 4,950 s a whole sign-off, the five sign-offs
   and the layouts take about seven hours on this machine.

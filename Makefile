@@ -263,7 +263,7 @@ rvt_copy = sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(1) > $(2)
 define run_sim
 	@mkdir -p $(or $(3),$(BUILD))/logs $(or $(3),$(BUILD))/reports
 	@$(2) > $(or $(3),$(BUILD))/logs/$(1).log 2>&1; status=$$?; \
-	grep -E '^(chain |FAIL |scan shift:|xcheck:)' $(or $(3),$(BUILD))/logs/$(1).log > $(or $(3),$(BUILD))/reports/$(1).rpt; \
+	grep -E '^(chain |FAIL |scan shift:|xcheck:|timer reset state:)' $(or $(3),$(BUILD))/logs/$(1).log > $(or $(3),$(BUILD))/reports/$(1).rpt; \
 	cat $(or $(3),$(BUILD))/reports/$(1).rpt; \
 	grep -qE ', PASS$$' $(or $(3),$(BUILD))/reports/$(1).rpt || status=1; \
 	if [ $$status -ne 0 ]; then echo "$(1) failed, see $(or $(3),$(BUILD))/logs/$(1).log"; fi; \
@@ -391,7 +391,8 @@ ci-selftest: check-floorplan-selftest clock-report-selftest vt-report-selftest h
     spare-check-selftest spare-access-selftest derive-sdc-selftest grade-place
 	$(MAKE) scan-sim-selftest SCAN_NETLIST=$(GRADE_BUILD)/place.v SCAN_REPORT=$(GRADE_BUILD)/reports/scan_chains.rpt
 
-ci: grade-place grade-equiv grade-early grade-check-floorplan ci-selftest xcheck bench eco-bench pause-bench grade-bench
+ci: grade-place grade-equiv grade-early grade-check-floorplan ci-selftest xcheck bench eco-bench pause-bench grade-bench \
+    grade-timer-bench grade-timer-bench-selftest
 
 # ECO: PER-PORT DEFAULT PRIORITY
 # Release 1.0's sources and scripts stay as they are, and the stages above
@@ -890,7 +891,7 @@ GRADE_MAKE = $(MAKE) BUILD=$(GRADE_BUILD) RTL_FILES="$(GRADE_RTL)" FLOW_SDC=$(GR
 ifneq ($(BUILD),$(GRADE_BUILD))
 .PHONY: grade grade-src grade-sdc grade-synth grade-place grade-route grade-final grade-views grade-check-views
 .PHONY: grade-equiv grade-early grade-check-floorplan grade-bench grade-own-checks grade-spare-check grade-spare-access
-.PHONY: grade-sdc-diff grade-signoff derive-sdc-selftest grade-pins
+.PHONY: grade-sdc-diff grade-signoff derive-sdc-selftest grade-pins grade-timer-bench grade-timer-bench-selftest
 grade: grade-final grade-views grade-sdc-diff
 grade-src: $(GRADE_SRC)/.patched
 grade-sdc: $(GRADE_SDC)/flow.sdc $(GRADE_SDC)/func.sdc $(GRADE_SDC)/shift.sdc
@@ -951,6 +952,28 @@ grade-check-floorplan: grade-place
 grade-bench: grade-src grade-sdc
 	signoff run $(GRADE_CONFIG) --only lock,design,bench --out $(GRADE_BUILD)/signoff_bench
 
+# The timer's reset state at the ports of rxc_ptp_timer in the grade's copy:
+# each short pulse, alone or one to three edges after another reset, against
+# the plan's state edge by edge. The top's ports cannot show it, since the
+# receive sides' invalid window and the snapshot realignment cover the state.
+GRADE_TIMER_FILES = $(GRADE_SRC)/rtl/rxc_sync.sv $(GRADE_SRC)/rtl/rxc_ptp_timer.sv $(GRADE_SRC)/tb/rxc_timer_tb.sv
+
+grade-timer-bench: grade-src
+	@mkdir -p $(GRADE_BUILD)/checks
+	@printf '%s\n' $(GRADE_TIMER_FILES) > $(GRADE_BUILD)/checks/timer_bench.f
+	$(call run_sim,timer_bench,$(call simulate,$(GRADE_BUILD)/checks/timer_bench.f,rxc_timer_tb),$(GRADE_BUILD))
+
+# The bad case forms the state from the pin at the last five edges, which a
+# reset one to three edges after another cuts short.
+grade-timer-bench-selftest: grade-src
+	@rm -rf $(BUILD)/selftest/timer_history
+	@mkdir -p $(BUILD)/selftest/timer_history
+	@cp $(GRADE_SRC)/rtl/rxc_ptp_timer.sv $(BUILD)/selftest/timer_history/
+	@patch -s -d $(BUILD)/selftest/timer_history -p0 < tests/cases/timer_history/history.patch
+	@printf '%s\n' $(GRADE_SRC)/rtl/rxc_sync.sv $(BUILD)/selftest/timer_history/rxc_ptp_timer.sv $(GRADE_SRC)/tb/rxc_timer_tb.sv \
+	    > $(BUILD)/selftest/timer_history.f
+	$(call expect_failure,timer_history,$(call simulate,$(BUILD)/selftest/timer_history.f,rxc_timer_tb))
+
 # GRADE HAND-OFF VIEWS AND OWN CHECKS
 # The views and checks of release 1.0, run by make again on the grade's
 # layout with its constraints, and the four-state check of the grade's
@@ -988,7 +1011,7 @@ grade-spare-access: grade-final
 
 grade-own-checks: grade-final grade-src
 	$(GRADE_CHECKS) own-checks
-	$(MAKE) grade-spare-check grade-spare-access
+	$(MAKE) grade-spare-check grade-spare-access grade-timer-bench
 
 # The flow's slack against sign-off's on the worst setup path of each path
 # group at SS and the worst hold path of each mode at FF, read from the

@@ -43,8 +43,8 @@ R2-1 to R2-5.  Bench runs are named by their ``+test`` argument.
    * - DR-6
      - A time load or a ptp reset changed many Gray bits at once; a receive domain could sample a mix.
      - high
-     - The count is never loaded; timestamps around a ptp reset are marked invalid.  The timer reset state, with the count at 0, lasts at least five ptp cycles, more than two periods of any receive clock, so every receive domain takes it however short the reset (release 2.0, F-2).
-     - ``test=reset_ptp``: every timestamp consistent with the count or marked invalid, with 40 pulses across a single ptp_clk edge under traffic
+     - The count is never loaded; timestamps around a ptp reset are marked invalid.  The timer reset state, with the count at 0, lasts at least five ptp cycles from the first edge of each reset, however soon it follows another, more than two periods of any receive clock, so every receive domain takes it however short the reset (release 2.0, F-2).
+     - ``test=reset_ptp``: every timestamp consistent with the count or marked invalid, with 40 pulses across a single ptp_clk edge under traffic; in release 2.0 the timer bench, state and count against the plan after every edge, pulses one to three edges after another reset among them
    * - DR-7
      - After a reset of one side, a toggle handshake saw the stale request as new and repeated it.
      - medium
@@ -273,13 +273,13 @@ RTL of release 1.3 and passes on release 2.0's.
    * - F-2
      - ``ptp_rst_n`` low across one ptp_clk edge gives one cycle of timer reset state, which a receive clock can miss, and the timestamps after the jump to 0 stay marked valid.
      - high
-     - The timer reset state lasts at least five ptp cycles (20 ns), with the count at 0.
-     - ``test=reset_ptp``: 40 pulses across one ptp_clk edge under traffic, every valid timestamp checked against the count
+     - The timer reset state lasts at least five ptp cycles (20 ns), with the count at 0, counted from the first edge of each reset, so that a pulse one to three edges after another reset gets the same.
+     - ``test=reset_ptp``: 40 pulses across one ptp_clk edge under traffic, every valid timestamp checked against the count; the timer bench (``make grade-timer-bench``): lone pulses across one to eight edges and pulses across one to four edges one to three edges after a reset across one to eight, state and count after every edge against the plan
    * - F-3
      - ``core_rst_n`` low across one to three core_clk edges gives a core reset state shorter than an hclk period, which the AHB slave can miss.  A core-register transfer that the reset meets ends with OKAY, and a write among them takes effect after the reset.
      - medium
-     - The reset state as the slave samples it lasts at least four core cycles, and the core drops requests and answers ERROR through it.
-     - ``test=reset_short``: pulses across one to five edges at every hclk alignment, a CTRL write swept up to the first edge after the ERROR window
+     - The reset state as the slave samples it lasts at least four core cycles, counted from the first edge of each reset, so that a pulse one to three edges after another reset gets the same, and the core drops requests and answers ERROR through it.
+     - ``test=reset_short``: pulses across one to five edges at every hclk alignment, a CTRL write swept up to the first edge after the ERROR window; then pulses across one to three edges one to three edges after a reset across four or seven, at every alignment, the write swept from the pulse's first edge
    * - F-4
      - ``FREE_CELLS`` reads a least one above the count now, since the least is registered a cycle after the count.
      - low

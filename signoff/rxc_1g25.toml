@@ -120,7 +120,7 @@ reason = "Gray read pointers, the Gray count of returned credits, the link ackno
 scheme = "synchroniser"
 from = ["u_ptp_timer.time_gray*", "u_ptp_timer.ptp_in_reset*"]
 to = ["u_ingress_10g.u_time.*", "g_ingress_1g*.u_ingress_1g.u_time.*"]
-reason = "the Gray time count steps by one tick per ptp cycle and is never loaded, and the timer reset state is a level of at least five ptp cycles (20 ns, more than two rxq_clk periods), so that every receive domain takes it and marks the timestamps around the one jump, to 0, invalid"
+reason = "the Gray time count steps by one tick per ptp cycle and is never loaded, and the timer reset state is a level of at least five ptp cycles (20 ns, more than two rxq_clk periods) from the first edge of each reset, however soon it follows another, so that every receive domain takes it and marks the timestamps around the one jump, to 0, invalid"
 
 # SNAPSHOT HANDSHAKE
 [[crossing]]

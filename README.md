@@ -79,8 +79,8 @@ which release 2.0 mends (`grade/20-rtl.patch`):
 | fault | cause in releases 1.0 to 1.3 | release 2.0 |
 |---|---|---|
 | While the classifier falls behind, a flood of short frames overflows a port's key FIFO. Frames are then neither completed nor counted, and the port takes no frame again until a core reset. | Key FIFOs of 4 records on port 0 and 2 on a 1G port, against 8 and 4 frames admitted | Each key FIFO is as deep as its port's records. |
-| A `ptp_rst_n` pulse across one `ptp_clk` edge can leave the timestamps after the jump to 0 marked valid. | The timer reset state lasts one ptp cycle, which a receive clock can miss. | The state lasts at least five ptp cycles (20 ns). |
-| A `core_rst_n` pulse across one to three `core_clk` edges can let core-register transfers that it meets end with OKAY, and a write among them can take effect after the reset. | The slave samples the core reset state, one core cycle long, only at hclk edges. | The state lasts at least four core cycles, and the core drops requests through it. |
+| A `ptp_rst_n` pulse across one `ptp_clk` edge can leave the timestamps after the jump to 0 marked valid. | The timer reset state lasts one ptp cycle, which a receive clock can miss. | The state lasts at least five ptp cycles (20 ns), counted from the first edge of each reset. |
+| A `core_rst_n` pulse across one to three `core_clk` edges can let core-register transfers that it meets end with OKAY, and a write among them can take effect after the reset. | The slave samples the core reset state, one core cycle long, only at hclk edges. | The state lasts at least four core cycles, counted from the first edge of each reset, and the core drops requests through it. |
 | `FREE_CELLS` can read a least above the count now. | The least is registered a cycle after the count. | A read takes the lower of the two. |
 
 **RTL freeze:** commit `0180ed1`, with one change after it: `MATCH_UNITS`

@@ -96,7 +96,7 @@ foreach sram $srams {
 }
 
 set leaf_report [open $reports/cts_sram_clocks.rpt w]
-puts $leaf_report [format "%-56s %4s %6s %5s %9s %9s  %s" sram own shared level leaf_ps sram_ps leaf]
+puts $leaf_report [format "%-56s %4s %6s %5s %9s %9s  %s  %s" sram own shared level leaf_ps sram_ps leaf trunk]
 set master [[ord::get_db] findMaster $sram_clock_buffer]
 set step [ord::microns_to_dbu 2.0]
 set index 0
@@ -142,8 +142,12 @@ foreach sram $srams {
     $drive setLocation $front [expr {[$pin yMin] - $step}]
     $drive setPlacementStatus PLACED
 
+    # The net one level above the leaf puts the SRAM a whole buffer after
+    # its registers, so it is taken only where its miss is the least, never
+    # for want of room on a net above it.
     set trunk $leaf
     set best {}
+    set best_free {}
     foreach level {1 2 3} {
         set above [[driver_of $trunk] getInst]
         if {![is_tree_buffer $above]} break
@@ -154,16 +158,25 @@ foreach sram $srams {
         estimate_parasitics -placement
         set arrival [get_property [get_pins $name/$sram_clock_pin] arrival_max_rise]
         set miss [expr {abs($arrival - ($leaf_arrival - $sram_lead))}]
+        set candidate [list $miss $level $trunk $arrival]
         if {![llength $best] || $miss < [lindex $best 0]} {
-            set best [list $miss $level $trunk $arrival]
+            set best $candidate
+        }
+        set full [expr {$sram_feeds_per_trunk > 0 && [llength [lsearch -all -exact $fed_trunks $trunk]] >= $sram_feeds_per_trunk}]
+        if {$level >= 2 && !$full && (![llength $best_free] || $miss < [lindex $best_free 0])} {
+            set best_free $candidate
         }
         [$feed findITerm A] disconnect
+    }
+    if {$sram_feeds_per_trunk > 0 && [lindex $best 1] >= 2 && [llength $best_free]
+        && [llength [lsearch -all -exact $fed_trunks [lindex $best 2]]] >= $sram_feeds_per_trunk} {
+        set best $best_free
     }
     lassign $best miss level trunk arrival
     [$feed findITerm A] connect $trunk
     $feed setLocation {*}[feed_location $trunk $drive]
-    puts $leaf_report [format "%-56s %4d %6d %5d %9.1f %9.1f  %s" \
-        $name [dict size $votes] $shared $level $leaf_arrival $arrival [$leaf getName]]
+    puts $leaf_report [format "%-56s %4d %6d %5d %9.1f %9.1f  %s  %s" \
+        $name [dict size $votes] $shared $level $leaf_arrival $arrival [$leaf getName] [$trunk getName]]
     lappend fed_trunks $trunk
     incr index
 }

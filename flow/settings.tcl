@@ -88,6 +88,9 @@ set sram_lead 10.0
 # Share of the way from the trunk driver to the branch buffer at which each
 # SRAM's feed buffer stands. At 0 the feeds of one trunk stack on its driver.
 set sram_feed_share 0.0
+# Most SRAM feeds that one tree net takes while another net two or three
+# levels above the SRAM's leaf has room; 0 sets no bound.
+set sram_feeds_per_trunk 0
 # Cell that the driver of each tree net carrying SRAM feeds is resized to;
 # empty keeps the size that the tree builder chose for the net without them.
 set sram_trunk_buffer {}

@@ -17,6 +17,15 @@ set clock_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 # and the registers behind it arrived 42 ps after its input.
 set sram_trunk_buffer BUFx16f_ASAP7_75t_SL
 
+# On the first layout with the reset stretches mended, six of the fourteen
+# SRAM feeds took the same third-level net, which already drove seven tree
+# buffers over 110 by 90 um. Its far loads saw slews of 93 to 101 ps at SS,
+# and the registers behind the tree buffer 60 um from its driver (the walk
+# control's channel keys and four rule-word clock gates) arrived at
+# 350.8 ps, over the 350 ps limit. A net takes two feeds while another net
+# two or three levels above the SRAM's leaf has room.
+set sram_feeds_per_trunk 2
+
 # The trunk nets from the root to the fourth level ran 10 to 26 ps of wire
 # delay each at SS, with slews up to 87 ps at the next buffer.
 set clock_trunk_rule {-width *2 -spacing *2}

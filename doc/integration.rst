@@ -874,13 +874,13 @@ and timing models in place of release 1.3's.
    * - SRAM power
      - the specification's figures scaled by the clock ratio and rounded up: 3.89 mW for each 64x256, 3.34 mW for each 256x128, 1.34 mW for the 256x32
    * - power and IR drop
-     - 131.7 mW at TT on the workload (run 16, an estimate, since the SRAM figures are the specification's scaled ones); static IR drop 1.03% on VDD and 0.97% on VSS
+     - 132.1 mW at TT on the workload (run 17, an estimate, since the SRAM figures are the specification's scaled ones); static IR drop 1.08% on VDD and 0.84% on VSS
 
 The mean clock arrivals of release 2.0 at its registers, as sign-off
-found them for the port budgets (run 16, layout I; scan_clk in shift mode, the
+found them for the port budgets (run 17, layout L; scan_clk in shift mode, the
 others in function), are:
 
-.. list-table:: Mean clock arrival at the registers (ps), release 2.0, layout I, sign-off of run 16
+.. list-table:: Mean clock arrival at the registers (ps), release 2.0, layout L, sign-off of run 17
    :header-rows: 1
 
    * - clock
@@ -888,28 +888,28 @@ others in function), are:
      - TT
      - FF
    * - ``core_clk``
-     - 294.3
-     - 229.7
-     - 196.0
+     - 302.5
+     - 238.0
+     - 204.3
    * - ``hclk``
-     - 303.0
-     - 227.5
-     - 186.3
+     - 314.1
+     - 235.6
+     - 193.3
    * - ``rx10_clk``
-     - 187.0
-     - 140.5
-     - 116.2
+     - 189.7
+     - 143.9
+     - 120.2
    * - ``rxq_clk``
-     - 225.9
-     - 172.9
-     - 145.2
+     - 214.7
+     - 161.1
+     - 132.7
    * - ``scan_clk``
-     - 327.9
-     - 251.5
-     - 211.6
+     - 319.0
+     - 247.6
+     - 210.2
 
-core_clk reaches its last register 222.0 to 333.8 ps after the pin (FF to
-SS, own clock check of layout I).  A chip that balances its registers on the
+core_clk reaches its last register 234.3 to 341.5 ps after the pin (FF to
+SS, own clock check of layout L).  A chip that balances its registers on the
 AXI4-Stream and AHB-Lite paths to release 1.3's arrivals must balance them again.
 
 The hand-off SDC of each mode differs from release 1.3's in the periods,

@@ -197,3 +197,14 @@ cross-domain and functional repairs.
      - 17,390
      - 3.92% (0.92, 2.21, 0.44, 0.35)
      - `release 2.0, spare access <16-release-2.0-spare-access.rst>`_
+   * - 17
+     - ``f78805e``
+     - reset states of release 2.0 stretched from each reset's first edge; SRAM feeds bounded per tree net; grade layout L, SIGNOFF PASS
+     - +57.1 (L)
+     - 0
+     - +9.8 (L, FF)
+     - none
+     - 0
+     - 17,457
+     - 3.99% (1.10, 2.01, 0.65, 0.24)
+     - `release 2.0, reset stretches <17-release-2.0-reset-stretch.rst>`_

@@ -28,19 +28,19 @@ rxc_1g25,bench_key_wait_max,140
 rxc_1g25,bench_offered_mpps,20.823
 rxc_1g25,bench_window_end_ns,17041
 rxc_1g25,bench_window_start_ns,6956
-rxc_1g25,cell_area_um2,17389.5
+rxc_1g25,cell_area_um2,17457
 rxc_1g25,core_area_um2,63160.6
 rxc_1g25,die_area_um2,65395.4
 rxc_1g25,excepted_endpoints,1947
 rxc_1g25,exceptions,25
-rxc_1g25,hold_slack_ns,0.010084
+rxc_1g25,hold_slack_ns,0.00976
 rxc_1g25,max_delays_ns,8
 rxc_1g25,period_ns,0.8
-rxc_1g25,power_mw,131.672
-rxc_1g25,setup_slack_ns,0.059241
-rxc_1g25,synth_cells,92640
-rxc_1g25,timed_endpoints,103133
-rxc_1g25,wire_length_um,1.06271e+06
+rxc_1g25,power_mw,132.143
+rxc_1g25,setup_slack_ns,0.057119
+rxc_1g25,synth_cells,93080
+rxc_1g25,timed_endpoints,103185
+rxc_1g25,wire_length_um,1.00516e+06
 rxc_pause_disable,bench_classified_mpps,20.833
 rxc_pause_disable,bench_cycles,26675
 rxc_pause_disable,bench_decision_latency_max,70

@@ -9,7 +9,7 @@ behind AHB-Lite. The block is built flat in ASAP7 with 14 SRAMs, five
 functional clocks and the modes `func` and `shift`, in two speed grades:
 releases 1.0 to 1.3 at 1.125 GHz and release 2.0 at 1.25 GHz. Release
 1.0's synthesized netlist has 87,582 cells (run 06), release 1.1's 88,043
-and release 2.0's 92,640.
+and release 2.0's 93,080 (run 17).
 
 ![Routed layout of release 2.0, cells coloured by unit and the spare cells in red](grade/layout.png)
 
@@ -35,15 +35,19 @@ by make from the release's SDC files, replacing each figure that a period
 sets (`grade/sdc_figures.txt`), and its stages are the project's flow run
 again with its own settings (`grade/settings.tcl`). Its 68 spare groups are
 designed in, placed before the clock tree (see `grade/README.rst`).
-Its layout is that of commit `d99360d`, which keeps release 1.3's pins
-(`grade/pins.tcl`) and keeps one M2 track over each free spare output clear
-while the design routes; its routed DEF has sha256
-`2755ead98fb6...0e567c04`, and its whole sign-off gives SIGNOFF PASS
-(run 16). Every pin of a free spare has an access point with every other
-net held. The layout of commit `3af37b5` (run 15, DEF
-`429bd8512bbd...4e1cbc47a`) left six spare outputs without one. The layout of commit
-`67c7036` (run 14, DEF `c4b1f012a587...0464af53e6`) carries the four
-faults.
+Its layout is that of commit `f78805e`, which keeps release 1.3's pins
+(`grade/pins.tcl`), keeps one M2 track over each free spare output clear
+while the design routes and lets no clock tree net take more than two SRAM
+feeds while another has room; its routed DEF has sha256
+`ce76c4c2733e...`, and its whole sign-off gives SIGNOFF PASS (run 17).
+Every pin of a free spare has an access point with every other net held.
+Release 2.0 was laid out afresh for each change of its RTL, and no ECO or
+metal change was made on any of its layouts. The layout of commit
+`d99360d` (run 16, DEF `2755ead98fb6...0e567c04`) carries a fault of its
+reset states that commit `d48e7e5` mends (a short reset soon after another
+one got a state with holes); the layout of commit `3af37b5` (run 15) left six
+spare outputs without access, and the layout of commit `67c7036` (run 14)
+carries the four faults below.
 
 **Release 1.3: signed off.** Release 1.3 holds `pause_req[p]` low while
 `CTRL.PORT_EN[p]` is 0 and reads revision 2 in `ID` (0x5258_4302). It is a
@@ -92,7 +96,7 @@ of 307.80 x 205.20 um (63,161 um2) in a die of 312.12 x 209.52 um
 ## Targets
 
 SS is 0.63 V and 100 C, with 5% OCV and 3% setup uncertainty, at each
-grade's own clocks. Release 2.0's figures come from run 16 and
+grade's own clocks. Release 2.0's figures come from run 17 and
 release 1.3's from run 11 (see `runs/`).
 
 | target | limit | release 2.0 (1.25 GHz) | release 1.3 (1.125 GHz) |
@@ -100,18 +104,18 @@ release 1.3's from run 11 (see `runs/`).
 | throughput, minimum frames on all five ports | 20.8 Mpps offered and classified | 20.823 / 20.823 (receive clocks 312 to 500 ppm slow) | 20.833 / 20.833 |
 | key backlog | at most 5 | 4 (receive clocks 312 to 500 ppm slow) | 5 |
 | decision latency | at most 76 cycles | 70 | 70 |
-| synthesized cells | at most 100,000 | 92,640 (release 1.3's copy at 888.9 ps: 87,143; the key FIFOs add 5,670) | 87,143 (copy) |
-| setup at SS | met in both modes | +59.2 ps func, +704.2 ps shift | +52.3 ps func, +777 ps shift |
-| hold at SS, TT, FF | met in both modes; aim of release 2.0: 5 ps | +10.1 ps at FF in both modes, +17.6 ps at TT, +28.4 ps at SS; the aim is met | worst +1.5 ps (shift, FF), +6.3 ps in func |
-| hold buffers | at most 10% of cell area | 3.92% (SRAM pins 0.92, scan 2.21, cross-domain 0.44, other 0.35) | 2.64%, release 1.1's buffers |
-| skew per clock | at most 80 ps | core_clk 47.6 ps, others 10 to 17 ps (SS) | core_clk 39.9 ps, others 9 to 12 ps (SS) |
-| core_clk insertion | at most 350 ps | 333.8 ps (SS) | 328 ps (SS) |
-| SLVT share | at most 28% of cells | 3.85% | 2.93% |
-| static IR drop | at most 3% per rail | 1.03% VDD, 0.97% VSS (estimate) | 2.62% VDD, 1.57% VSS (estimate) |
+| synthesized cells | at most 100,000 | 93,080 (release 1.3's copy at 888.9 ps: 87,143) | 87,143 (copy) |
+| setup at SS | met in both modes | +57.1 ps func, +694.2 ps shift | +52.3 ps func, +777 ps shift |
+| hold at SS, TT, FF | met in both modes; aim of release 2.0: 5 ps | +9.8 ps at FF in both modes, +16.9 ps at TT, +28.7 ps at SS; the aim is met | worst +1.5 ps (shift, FF), +6.3 ps in func |
+| hold buffers | at most 10% of cell area | 3.99% (SRAM pins 1.10, scan 2.01, cross-domain 0.65, other 0.24) | 2.64%, release 1.1's buffers |
+| skew per clock | at most 80 ps | core_clk 50.8 ps, others 5 to 20 ps (SS) | core_clk 39.9 ps, others 9 to 12 ps (SS) |
+| core_clk insertion | at most 350 ps | 341.5 ps (SS) | 328 ps (SS) |
+| SLVT share | at most 28% of cells | 7.58% | 2.93% |
+| static IR drop | at most 3% per rail | 1.08% VDD, 0.84% VSS (estimate) | 2.62% VDD, 1.57% VSS (estimate) |
 | scan chains | 24, within 10% | 24 of 1,002 to 1,003 flops, shift simulation passes; 68 spare flops in none | release 1.1's, passes |
 | mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 16 of 20 (grade's copy at 800 ps) | 26 of 30, 16 of 20 |
-| timing models against the layout | within 3 ps | within 0.9 ps (24 arcs, SS and FF) | within 0.4 ps |
-| spare groups | every core site within 30 um of a free spare of each kind, at most 3% of cell area | 68 groups of 18 cells, 0.78%, every kind free within 30 um (group reach 28.0 um); all 3,264 free spare pins have an access point with every other net held | 18 cells used in 4 groups; a free spare of each kind within 41.0 um (reported) |
+| timing models against the layout | within 3 ps | within 0.5 ps (24 arcs, SS and FF) | within 0.4 ps |
+| spare groups | every core site within 30 um of a free spare of each kind, at most 3% of cell area | 68 groups of 18 cells, 0.77%, every kind free within 30 um (group reach 30.0 um, at the limit); all 3,264 free spare pins have an access point with every other net held | 18 cells used in 4 groups; a free spare of each kind within 41.0 um (reported) |
 
 The bench figures come from its `test=workload` run, and the hold buffers,
 skew, insertion, SLVT share, scan chains and spare groups from the own
@@ -132,12 +136,12 @@ Release 2.0 designs out two thin spots of release 1.x:
   the reference register of scan_clk stood 11.5 ps after the mean on the
   extracted wires, and sign-off read -1.9 ps on scan_in[1] (run 14). It
   repairs hold to 9 ps, since sign-off read SRAM write-data pins up to
-  3.3 ps below the flow. Sign-off reads at least +10.1 ps at every
+  3.3 ps below the flow. Sign-off reads at least +9.8 ps at every
   corner in both modes.
 - The IR peak. The SRAM clock feed buffers of one trunk stood stacked on
   its driver. On the grade's layout that gave 3.24% on VSS and 2.61% on
   VDD at `sram_clock_1_feed` (241.2, 66.4 um), over the limit. Each feed
-  now stands halfway to its branch buffer: on the released layout (run 16) 1.03% on VDD and 0.97% on VSS, at `clkbuf_leaf_13__08709_` (241.7, 60.2 um).
+  now stands halfway to its branch buffer: on the released layout (run 17) 1.08% on VDD at `clkbuf_leaf_5__08709_` (167.5, 161.2 um) and 0.84% on VSS.
 
 The earlier releases' figures:
 
@@ -230,7 +234,7 @@ grade-signoff`): the grade's views and their check, the difference of its
 hand-off SDC from release 1.3's, the own checks with the four-state check
 at 800 ps, the spare check and the spare access check, the whole sign-off
 with `signoff/rxc_1g25.toml`, and the comparison of the flow's slack with
-sign-off's on the worst paths (`make grade-correlation`). On a clean clone of `566eac3`, `make signoff` took 9,806 s (2 h 43 min, run 13): releases 1.0 to 1.3 passed and release 2.0 failed the frozen check on its pins. On `67c7036`, releases 1.0 to 1.3 rebuilt to the same DEFs, and `make grade-signoff SIGNOFF_FLAGS=--record` on a build folder that held the layouts took 3,943 s and gave SIGNOFF PASS for release 2.0 (run 14). On `d99360d`, `make grade-signoff SIGNOFF_FLAGS=--record` took 5,342 s alone on this machine, 4,950 s of it the whole sign-off, whose routing check ran longest (run 16). A single uninterrupted `make signoff` of all five configurations on one commit has not run yet; at that pace it takes about seven hours.
+sign-off's on the worst paths (`make grade-correlation`). On a clean clone of `566eac3`, `make signoff` took 9,806 s (2 h 43 min, run 13): releases 1.0 to 1.3 passed and release 2.0 failed the frozen check on its pins. On `67c7036`, releases 1.0 to 1.3 rebuilt to the same DEFs, and `make grade-signoff SIGNOFF_FLAGS=--record` on a build folder that held the layouts took 3,943 s and gave SIGNOFF PASS for release 2.0 (run 14). On `d99360d`, `make grade-signoff SIGNOFF_FLAGS=--record` took 5,342 s alone on this machine, 4,950 s of it the whole sign-off, whose routing check ran longest (run 16); on `f78805e` it took 2,672 s, the whole sign-off about 2,520 s (run 17). A single uninterrupted `make signoff` of all five configurations on one commit has not run yet.
 `make eco`, `make spares` and `make pause` build releases 1.1, 1.2 and
 1.3 alone from the release before, and `make grade` builds release 2.0's
 layout, views and SDC difference alone.

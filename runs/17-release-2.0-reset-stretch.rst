@@ -163,7 +163,10 @@ Flow against sign-off (``make grade-correlation``, gap = flow - sign-off):
    shift FF     hold  all              9.8      10.1     +0.3
 
 The mean clock arrivals of the integration notes' release 2.0 table come
-from this sign-off's timing reports.  The committed LEF and the SS and FF
+from this sign-off's timing reports.
+
+CI (``bash .ci/run``, empty HOME) passed on a clean clone of ``1c278da``
+in 937 s, beside ``make signoff`` on another clean clone.  The committed LEF and the SS and FF
 timing models are those of layout L (the LEF is unchanged from layout I).
 
 Not run, and open

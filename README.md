@@ -217,7 +217,7 @@ release 2.0 at 800 ps (`make grade-bench`). The bad cases include the
 spare check's (`tests/cases/spare_reach` and `spare_used`), the spare
 access check's (`tests/cases/spare_access`, cut from release 1.2's layout
 by its `make_def.tcl`) and the SDC derivation's (`tests/cases/derive_sdc`).
-With release 2.0 in place of release 1.0, CI passed in 565 s on a clean clone of `cbe72dd` and in 685 s on `1865bf1` (run 13, each beside a sign-off), and in 1,156 s on `2a50549` (run 14, alone on another machine of the same kind), in 1,867 s on `3af37b5` (run 15, beside a sign-off), and in 1,298 s on `29a8a6a` (run 16, alone).
+With release 2.0 in place of release 1.0, CI passed in 565 s on a clean clone of `cbe72dd` and in 685 s on `1865bf1` (run 13, each beside a sign-off), and in 1,156 s on `2a50549` (run 14, alone on another machine of the same kind), in 1,867 s on `3af37b5` (run 15, beside a sign-off), in 1,298 s on `29a8a6a` (run 16, alone), and in 937 s on `1c278da` (run 17, beside `make signoff` on another clean clone).
 
 `make signoff` builds the five layouts from a clean checkout, two at a
 time (release 2.0's flow beside release 1.0's and the ECO chain, each run

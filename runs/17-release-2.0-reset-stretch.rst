@@ -169,11 +169,23 @@ CI (``bash .ci/run``, empty HOME) passed on a clean clone of ``1c278da``
 in 937 s, beside ``make signoff`` on another clean clone.  The committed LEF and the SS and FF
 timing models are those of layout L (the LEF is unchanged from layout I).
 
+Whole sign-off of all five configurations
+-----------------------------------------
+
+On a clean clone of ``1c278da`` with an empty build folder, one
+uninterrupted ``make signoff SIGNOFF_FLAGS=--record`` took 12,162 s
+(3 h 23 min; CI ran beside it for its first 16 minutes).  It built the
+five layouts and gave SIGNOFF PASS for each: rxc (28 passed), rxc_port_prio,
+rxc_spare_cells, rxc_pause_disable and rxc_1g25 (29 passed each; the lock
+check is not applicable in a clone without the locked copies).  The routed
+DEFs were ``338c38ab...804b``, ``1a13c478...9909``, ``5ae9889c...dd5e``,
+``b7551fa5...4381`` and ``ce76c4c2733e...4b02abab``, and the figures that it
+recorded left ``runs/signoff.csv`` unchanged.  The grade's correlation
+table was the one above.
+
 Not run, and open
 -----------------
 
-- The single uninterrupted ``make signoff`` of all five configurations
-  from a clean checkout (see the README).
 - Thin margins of own checks on layout L: the hclk boundary at SS is
   28.7 ps against 30 (the core_clk boundary registers alone spread over
   27.6 ps), and the spare reach is 30.0 um, at the limit (layout I:

@@ -234,7 +234,7 @@ grade-signoff`): the grade's views and their check, the difference of its
 hand-off SDC from release 1.3's, the own checks with the four-state check
 at 800 ps, the spare check and the spare access check, the whole sign-off
 with `signoff/rxc_1g25.toml`, and the comparison of the flow's slack with
-sign-off's on the worst paths (`make grade-correlation`). On a clean clone of `566eac3`, `make signoff` took 9,806 s (2 h 43 min, run 13): releases 1.0 to 1.3 passed and release 2.0 failed the frozen check on its pins. On `67c7036`, releases 1.0 to 1.3 rebuilt to the same DEFs, and `make grade-signoff SIGNOFF_FLAGS=--record` on a build folder that held the layouts took 3,943 s and gave SIGNOFF PASS for release 2.0 (run 14). On `d99360d`, `make grade-signoff SIGNOFF_FLAGS=--record` took 5,342 s alone on this machine, 4,950 s of it the whole sign-off, whose routing check ran longest (run 16); on `f78805e` it took 2,672 s, the whole sign-off about 2,520 s (run 17). A single uninterrupted `make signoff` of all five configurations on one commit has not run yet.
+sign-off's on the worst paths (`make grade-correlation`). On a clean clone of `566eac3`, `make signoff` took 9,806 s (2 h 43 min, run 13): releases 1.0 to 1.3 passed and release 2.0 failed the frozen check on its pins. On `67c7036`, releases 1.0 to 1.3 rebuilt to the same DEFs, and `make grade-signoff SIGNOFF_FLAGS=--record` on a build folder that held the layouts took 3,943 s and gave SIGNOFF PASS for release 2.0 (run 14). On `d99360d`, `make grade-signoff SIGNOFF_FLAGS=--record` took 5,342 s alone on this machine, 4,950 s of it the whole sign-off, whose routing check ran longest (run 16); on `f78805e` it took 2,672 s, the whole sign-off about 2,520 s (run 17). On a clean clone of `1c278da`, with an empty build folder, one uninterrupted `make signoff SIGNOFF_FLAGS=--record` took 12,162 s (3 h 23 min, run 17, beside CI for its first 16 minutes): all five configurations gave SIGNOFF PASS, the routed DEFs were release 1.0 to 1.3's of run 11 and release 2.0's layout L, and the recorded figures equalled `runs/signoff.csv`.
 `make eco`, `make spares` and `make pause` build releases 1.1, 1.2 and
 1.3 alone from the release before, and `make grade` builds release 2.0's
 layout, views and SDC difference alone.
